@@ -1,0 +1,325 @@
+Rouen-CHE specification
+=======================
+
+Rouen-CHE is the DRX warm-up channel estimator of the TD-SCDMA/GSM handset
+baseband. One instance sits in each modem, between the receive spine and the
+joint-detection (JD) block. It is delivered as one flat hard macro, `rouen_che`,
+on IHP SG13G2, clocked at 122.88 MHz (96 times the chip rate), with about 32,000
+placed cells and six SRAMs.
+
+While the modem sleeps in DRX, only the capture unit runs. It stores the
+midamble windows of four downlink slots. On wake-up the correlator, the timing
+tracker and matrix preparation run in turn and leave one matrix set for joint
+detection. The sequencer then enters live operation at the next slot boundary,
+and from there on the same units run once per slot.
+
+The ports, the registers and every rule that you need to drive the block are in
+the interface document (Rouen-CHE interface). This document describes how the
+block works inside, its arithmetic, its floorplan and its clocking.
+
+Units
+-----
+
+============== ================= ===================================================== ==================
+Unit           Module            Function                                              Clock branch
+============== ================= ===================================================== ==================
+top            ``rouen_che``     instances, SRAM wrappers, clock gates                 --
+capture        ``che_capture``   input registers, window counter, registered write     free core
+sample memory  ``che_sample_mem`` two sample banks, port multiplexers, stall          free core, engine
+correlator     ``che_correlator`` address counter, distribution, lanes, write-out     engine
+lane           ``che_lane``      four complex accumulators and their shadow registers  lane gate
+code rotator   ``che_rotator``   128-chip midamble ring                                ring gate
+timing tracker ``che_tracker``   tap energies, peak search, discriminator, correction  engine
+matrix         ``che_matrix``    combined responses, lag-0 and lag-1 blocks            engine
+complex MAC    ``che_cmac``      pipelined complex multiply-accumulate (two)           engine
+JD port        ``che_jd_port``   read port, matrix-ready/done handshake, set state     free core
+registers      ``che_regs``      control, status, midamble and code tables             free core, gated
+reg crossing   ``che_reg_cdc``   request/acknowledge crossing                          ``clk_reg``, core
+sequencer      ``che_sequencer`` DRX capture, wake-up, warm-up, live schedule          free core
+wrappers       ``che_sram_512x64``, ``che_sram_512x32``, ``che_clock_gate``,           --
+               ``che_sync``, ``che_reset_sync``
+============== ================= ===================================================== ==================
+
+The number of correlator lanes is the parameter ``LANES`` (8, 16 or 32). Every
+value meets the warm-up budget. It is set from the cell count of the first
+synthesis (see runs/).
+
+Memories
+--------
+
+All six memories are single-ported IHP macros. Their BIST ports are tied off,
+``A_DLY`` is tied to 1, and the memory enable is held low while ``scan_mode``
+is high.
+
+=============================== ===================================== ================================== =====================
+Instance                        Macro                                 Address                            Word (63:0 or 31:0)
+=============================== ===================================== ================================== =====================
+``u_smp_bank0``, ``u_smp_bank1`` RM_IHPSG13_1P_512x64_c2_bm_bist      buffer base + chip (0 to 207)      one chip, see below
+``u_ir_bank0``, ``u_ir_bank1``   RM_IHPSG13_1P_512x64_c2_bm_bist      buffer*128 + tap; bank = phase     ant1 I, ant1 Q, ant0 I, ant0 Q (16 bit)
+``u_comb_mem``                   RM_IHPSG13_1P_512x64_c2_bm_bist      code*32 + chip (chips 0 to 30)     ant1 I, ant1 Q, ant0 I, ant0 Q (12 bit, sign-extended to 16)
+``u_corr_mem``                   RM_IHPSG13_1P_512x32_c2_bm_bist      lag-0 at 16k+l, lag-1 at 256+16k+l I (31:16), Q (15:0)
+=============================== ===================================== ================================== =====================
+
+A sample word holds, from bit 63 down, antenna 1 phase 1, antenna 1 phase 0,
+antenna 0 phase 1 and antenna 0 phase 0. Each is 16 bits with I in the upper
+byte and Q in the lower, both two's complement.
+
+Slot buffers
+~~~~~~~~~~~~
+
+The two sample banks hold four slot buffers. Buffer ``b`` (0 to 3) lies in
+sample bank ``b mod 2`` at base ``(b div 2)*256``, and the same index selects
+the region ``b*128`` of the impulse-response (IR) banks. The capture unit fills
+the buffers in turn, so a window is never written into the bank that holds the
+window before it. A buffer is *full* from the write of its last chip until its
+correlation ends, and a window is armed only into a buffer that is not full.
+
+Arithmetic
+----------
+
+The reference model in ``model/che_model.py`` is bit-exact with the RTL for all
+of the following. Complex code values are written ``j**c`` with ``c`` in 0 to 3
+(+1, +j, -1, -j); multiplying by them only swaps and negates I and Q.
+
+Correlation
+~~~~~~~~~~~
+
+Let ``x[n]``, n = 0 to 127, be chips 80 to 207 of a window for one phase and
+antenna, and ``m[n]`` the basic midamble from the MIDAMBLE registers. Tap
+``t`` (0 to 127) is
+
+``h[t] = sum over n of x[(t + n) mod 128] * conj(m[n])``
+
+computed exactly in 16-bit I and Q. Each term lies within +/-128, so no sum can
+overflow.
+
+Timing tracker
+~~~~~~~~~~~~~~
+
+The energy of half-chip position ``P = 2*t + phase`` (0 to 255) is the sum over
+the four IR regions and both antennas of ``I*I + Q*Q``, taken exactly (35 bits,
+unsigned). The peak ``P*`` is the first position of largest energy, in
+ascending order of ``P``. Its neighbours ``early = E[(P*-1) mod 256]`` and
+``late = E[(P*+1) mod 256]`` form ``d = late - early``. With
+``threshold = E[P*] >> TRACK.SHIFT``:
+
+- ``fine = +1`` if ``d > threshold``, ``-1`` if ``-d > threshold``, else 0;
+- ``offset = P* - TRACK.TARGET``, wrapped to -128 to 127;
+- ``tc_value = 4*offset + fine``, in eighths of a chip.
+
+The chosen phase is ``P* mod 2`` and the chosen tap ``t* = P* div 2``.
+
+Combined responses
+~~~~~~~~~~~~~~~~~~
+
+For code ``k`` (0 to K-1, K from CODES) the channel window is the 16 taps
+``h_k[i] = IR[phase*][region][(t* + WSTART[k] + i) mod 128]``, i = 0 to 15, of
+the region of the slot that the set is made for. For n = 0 to 30 and each
+antenna:
+
+``b_k[n] = sum over q of c_k[q] * h_k[n - q]``,
+q from max(0, n-15) to min(15, n), with ``c_k[q] = j**CODE[k][q]``.
+
+The exact sum (at most 21 bits) is shifted right by ``SHIFTS.CR`` (0 to 15),
+rounded to nearest with ties away from zero, and saturated to 12-bit I and Q
+(-2048 to 2047). With a shift of ``s > 0`` the rounded value of ``v`` is
+``(v + 2**(s-1)) >> s`` for ``v >= 0`` and ``-((-v + 2**(s-1)) >> s)`` for
+``v < 0``.
+
+Correlation blocks
+~~~~~~~~~~~~~~~~~~
+
+For codes ``k <= l < K`` the lag-0 entry is
+
+``R0[k][l] = sum over antennas and n = 0..30 of conj(b_k[n]) * b_l[n]``
+
+and for all ``k, l < K`` the lag-1 entry is
+
+``R1[k][l] = sum over antennas and n = 16..30 of conj(b_k[n]) * b_l[n-16]``.
+
+The exact sums fit in 32 bits. Each is shifted right by ``SHIFTS.BLOCK`` (0 to
+31), rounded to nearest with ties to even, and saturated to 16-bit I and Q.
+For ``k < l`` the twin ``R0[l][k]`` is stored as well. Its real part is that of
+``R0[k][l]`` and its imaginary part is rounded and saturated from the negated
+wide sum. Negating the stored value would be wrong at saturation (+40,000 gives
++32,767, but -40,000 gives -32,768). Entries with ``k >= K`` or ``l >= K`` are
+not written and keep their old contents.
+
+Correlator pipeline
+-------------------
+
+Each cycle one sample word reaches every lane. Lane ``l`` in pass ``p``
+computes tap ``LANES*p + l`` for both phases and antennas, so one slot takes
+``128/LANES`` passes of 128 words. Pass ``p`` reads chips
+``80 + (LANES*p + w) mod 128``, w = 0 to 127. Lane ``l`` takes its code from
+ring stage ``l``, which holds ``conj(m[(w - l) mod 128])`` when word ``w``
+arrives. The ring rotates by one stage for each accumulated word and is back at
+its start after each pass. It is loaded from the MIDAMBLE registers at the
+start of each slot.
+
+========= ===== =========================================================
+Stage     Edge  Content
+========= ===== =========================================================
+R0        E0    address counter presents the read address
+R1        E1    the sample bank samples the address
+R2        E2    data-out register at the bank's pins, no logic in front
+R3        E3    bank select, then one distribution register per lane quad
+R4        E4    lanes accumulate with their ring stage's code
+========= ===== =========================================================
+
+At the last word of a pass each lane moves its four sums into its shadow
+registers and restarts with the next pass's first word. The shadows form a
+chain through the lanes. It shifts one lane per cycle into a write register,
+which writes tap ``LANES*p + l`` of phase 0 into IR bank 0 and of phase 1 into
+IR bank 1 at the same address. The chain empties in ``LANES`` cycles, well
+within the next pass.
+
+Bank-conflict stall
+~~~~~~~~~~~~~~~~~~~
+
+The capture unit's write request is registered at E(t) and takes the sample
+bank's port at E(t+2). The stall register is set at E(t+1) when that write goes
+to the bank and cycle that the address counter will present in cycle t+1, that
+is from the counter's next bank and read enable, including a hold by a stall
+already active in cycle t. A stall high in cycle t+1 holds R0 to R4, the ring
+and the pass counters at E(t+2). The bank reads nothing at E(t+2), so its
+data-out keeps the last word read, and the frozen pipeline loses nothing.
+
+The stall and the run enable are registered in one copy per lane quad and one
+for the ring and counters. They drive the lane, ring and data-out clock-gate
+enables, not per-flop multiplexers. Their endpoints and the distribution
+registers form the path group ``stall_fanout``.
+
+Sequencer
+---------
+
+============ ========================================================================= ===============
+State        Work                                                                      Engine gate
+============ ========================================================================= ===============
+IDLE         after reset; nothing captured                                             off
+DRX          capture of four windows into buffers 0 to 3                               off
+WAKE         16 cycles of clock and pipeline settling                                  on
+WARM         correlation of buffers 0 to 3, tracking, one matrix set                   on
+LIVE         each new window: correlation, tracking, matrix set                        on
+============ ========================================================================= ===============
+
+Writing 1 to CTRL.DRX (see the interface document) enters DRX from IDLE or
+LIVE once the engine is idle. Entry clears the slot buffers and any matrix set
+that is pending or presented. The four strobes that follow arm the four
+windows. The write of the fourth window's last chip starts WAKE.
+
+In WARM the engine correlates the four buffers in order, runs the tracker over
+all four IR regions, and makes one matrix set from region 3. Strobes during
+warm-up still arm windows, but these are released at live entry. The first
+strobe after the warm-up set is complete presents that set and starts LIVE.
+
+In LIVE, each strobe arms the window of a new slot. When the window is full,
+the engine correlates it into its region, runs the tracker over all four
+regions (so over the four most recent windows), writes ``tc_value``, and makes
+the slot's matrix set once the matrix memories are free. A set is due at the
+strobe that follows its own slot's strobe. If that strobe has already come
+when the matrix phase would start, the phase is skipped.
+
+Warm-up cycle budget
+~~~~~~~~~~~~~~~~~~~~
+
+=================== ========================================== ============ ===========
+Phase               Work                                       16 lanes     8 lanes
+=================== ========================================== ============ ===========
+wake-up             gate on, settling, pipeline fill            about 25     about 25
+correlation         4 slots x 128/LANES passes x 128 words     4,096 + fill 8,192 + fill
+timing              4 regions x 256 positions, one read a cycle 1,024 + fill 1,024 + fill
+combined responses  K x 256 terms                              4,096 + fill 4,096 + fill
+lag-0 block         K rows of 31 reads, 136 entries x 31       4,712        4,712
+lag-1 block         256 entries x 15                           3,840        3,840
+total (K = 16)                                                 about 17,900 about 22,000
+=================== ========================================== ============ ===========
+
+The budget is 28,000 cycles from the write of the last stored midamble chip to
+the end of the matrix set. The testbench's workload run measures it.
+
+Matrix preparation
+------------------
+
+Matrix preparation reads one IR word (both antennas of one tap) or one
+combined-memory word each cycle, and the two complex MACs take antenna 0 and
+antenna 1 of the same term. Entries follow each other with no drain. The
+combined responses are formed first, code by code, in order of n. Then, for
+each row code ``k``, the row's 31 words are loaded into a row buffer in flops,
+the lag-0 entries ``(k, l)`` for ``l = k..K-1`` are formed from 31 reads of
+``b_l`` each, and the lag-1 entries ``(k, l)`` for ``l = 0..K-1`` from 15 reads
+each. The last write of the set marks it complete.
+
+MAC pipeline
+~~~~~~~~~~~~
+
+``che_cmac`` multiplies a 16-bit complex operand (the IR word, or the row
+buffer's ``b_k``) by a 12-bit complex one (the code value, or ``b_l``), with or
+without conjugating the first, and accumulates into 32 bits. Its latency from
+the operand register to the accumulator is three cycles: a product register, a
+sum register, then the accumulator. A first-term flag loads the accumulator in
+place of adding. Retiming within these stages is allowed.
+
+Clocks and resets
+-----------------
+
+============ ============== ===================== ============ =====================================
+Clock        Port           func                  shift        Domain
+============ ============== ===================== ============ =====================================
+``clk_core`` ``clk_core``   8.138 ns (122.88 MHz) 40 ns        everything but the register-port side
+``clk_reg``  ``clk_reg``    38.4615 ns (26 MHz)   40 ns        register-port handshake only
+============ ============== ===================== ============ =====================================
+
+The clocks are asynchronous. The core clock has a free branch (capture, sample
+banks and their write side, JD port, registers, crossing and sequencer) and the
+engine gate, placed near the root, below which sit the ring, lane, shadow and
+data-out gates. Table writes use gates on the free branch, so writes during DRX
+take effect. Every gate is ``sg13g2_slgcp_1`` behind ``che_clock_gate``, with
+its test enable on ``scan_en``.
+
+Each domain has its own reset, asserted asynchronously and released through a
+two-flop reset synchronizer, which ``scan_mode`` bypasses. The effect of each
+reset alone and the minimum lengths are given in the interface document.
+
+Modes
+~~~~~
+
+In ``func`` the clocks run at their own periods and ``scan_mode`` and
+``scan_en`` are low. In ``shift`` both clock ports run at 25 MHz from the
+tester and ``scan_mode`` and ``scan_en`` are high. Eight scan chains are
+stitched by location. The ``clk_reg`` flops share one chain with core flops
+behind a lockup latch, and no chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.5:1 with the long side south, sized for 52%
+utilization (standard cells of the scan netlist plus macros, over the core).
+With macros of 0.83 mm2 and scan-netlist cells of about 0.77 mm2 the core is
+about 2,150 x 1,430 um. The scripts compute every coordinate from the outline.
+
+Macros block Metal1 to Metal4 and Metal5 runs east-west, so no signal crosses
+an SRAM strip north to south. The strips sit on the core's edges, flush, with
+their pins facing the logic, in R0 or MX only.
+
+====================================== ===================================== ===========
+Macro                                  Place                                 Orientation
+====================================== ===================================== ===========
+IR bank 0, IR bank 1, correlation mem  north edge, west to east, 20 um apart R0
+sample bank 0                          south-west corner                     MX
+sample bank 1                          south-east corner                     MX
+combined memory                        east edge, about 600 um up            MX
+====================================== ===================================== ===========
+
+The 580 um between the sample banks holds the south pin field and the capture
+unit. The lanes form an array in the middle band, with the distribution
+registers at its south side and the shadow chain leaving north. The tracker
+sits north-centre, matrix preparation north-east, the JD port logic south-east
+of centre, and the registers, crossing and sequencer on the west side.
+
+The SRAM read path binds: clock to data-out is about 6.5 ns at the slow corner,
+plus 5% derate, so each data-out register sits at the pin edge and the SRAM
+clock must not arrive later than its register's. The power grid uses Metal1
+rails, Metal5 straps east-west and TopMetal1 straps north-south, which are the
+block's supply pins. Each SRAM gets its own Metal5 straps over its Metal4
+supply bands. TopMetal2 is left to the chip.
