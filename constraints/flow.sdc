@@ -1,0 +1,21 @@
+# Rouen-CHE layout constraints
+
+source [file join [file dirname [info script]] rouen_che.sdc]
+
+# Test ports
+# Layout leaves scan_en and scan_mode free, so that repair sees the shift paths and buffers both trees. The test
+# ports get a clock here only so that layout counts their paths as timed. The bounds decide them.
+set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
+set test_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$core_outside -max 0.0 $test_inputs
+set_input_delay {*}$core_outside -min 0.0 $test_inputs
+set_output_delay {*}$core_outside -max 0.0 $test_outputs
+set_output_delay {*}$core_outside -min 0.0 $test_outputs
+
+# Test controls
+# Bound scan_en and scan_mode by one core period, which is tighter than the tester needs.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
+# Test inputs have no budget, so no hold relation to either clock
+set_false_path -hold -from $test_inputs
+# Scan outputs have no hold relation either
+set_false_path -hold -to $test_outputs

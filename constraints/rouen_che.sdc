@@ -1,0 +1,136 @@
+# Rouen-CHE clocks and ports
+
+# Mode
+# shift.sdc sets shift to 1 before it reads this file. Everything else reads the functional clocks.
+if {![info exists shift]} {
+    set shift 0
+}
+set core_period [expr {$shift ? 40.0 : 8.138}]
+set reg_period [expr {$shift ? 40.0 : 38.4615}]
+
+# Core clock
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# Register-port clock
+create_clock -name clk_reg -period $reg_period [get_ports clk_reg]
+set_clock_uncertainty -setup [expr {0.03 * $reg_period}] [get_clocks clk_reg]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_reg]
+
+# On-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# Drivers and loads
+# The library counts capacitance in pF, so 0.020 is the 20 fF load.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Port groups
+set sample_inputs [get_ports {smp_data[*] smp_valid}]
+set strobe_input [get_ports slot_strobe]
+set jd_inputs [get_ports {jd_addr[*] jd_valid jd_matrix_done}]
+set jd_outputs [get_ports {jd_ready jd_rdata[*] jd_rvalid jd_matrix_ready}]
+set tc_outputs [get_ports {tc_value[*] tc_valid}]
+set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
+
+# Budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set reg_outside [at_mean_arrival clk_reg]
+
+if {!$shift} {
+    # Sample port
+    set_input_delay {*}$core_outside -max 3.7 $sample_inputs
+    set_input_delay {*}$core_outside -min 0.0 $sample_inputs
+
+    # Slot strobe
+    set_input_delay {*}$core_outside -max 4.0 $strobe_input
+    set_input_delay {*}$core_outside -min 0.0 $strobe_input
+
+    # Joint-detection port
+    set_input_delay {*}$core_outside -max 3.3 $jd_inputs
+    set_input_delay {*}$core_outside -min 0.0 $jd_inputs
+    set_output_delay {*}$core_outside -max 3.3 $jd_outputs
+    set_output_delay {*}$core_outside -min 0.0 $jd_outputs
+
+    # Timing correction
+    set_output_delay {*}$core_outside -max 4.0 $tc_outputs
+    set_output_delay {*}$core_outside -min 0.0 $tc_outputs
+
+    # Register port
+    set_input_delay {*}$reg_outside -max 15.4 $reg_inputs
+    set_input_delay {*}$reg_outside -min 0.0 $reg_inputs
+    set_output_delay {*}$reg_outside -max 15.4 $reg_outputs
+    set_output_delay {*}$reg_outside -min 0.0 $reg_outputs
+} else {
+    # Functional ports in shift
+    # The specification budgets these ports in function only, and the tester holds them still while it shifts.
+    # Bound their paths by one shift period.
+    set_max_delay $core_period -ignore_clock_latency -from [concat $sample_inputs $strobe_input $jd_inputs $reg_inputs]
+    # Bound the functional outputs likewise
+    set_max_delay $core_period -ignore_clock_latency -to [concat $jd_outputs $tc_outputs $reg_outputs]
+}
+
+# Resets
+# Both resets are asserted asynchronously and released through their synchronizers. Bound their wires by one core
+# period and leave removal to the synchronizers.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+# A reset has no hold relation to either clock
+set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+
+# Unit paths
+# Synthesis keeps each unit as a module and names inner cells with a slash. The flat netlist joins them with a dot.
+set unit_separator [expr {[llength [get_cells -quiet u_reg_cdc.*]] ? "." : "/"}]
+proc unit_cells {unit patterns} {
+    get_cells [lmap pattern $patterns {string cat $unit $::unit_separator $pattern}]
+}
+
+# Register-port crossing, register side to core
+set reg_to_core [unit_cells u_reg_cdc {request$* reg_up$* hold_*}]
+# The core reads the request and the register side's reset state through two-flop synchronizers, and the held
+# address and write data only two core edges after it has seen the request. One core period bounds them all.
+set_max_delay $core_period -ignore_clock_latency -from $reg_to_core -to [get_clocks clk_core]
+# The clocks are asynchronous, so these paths have no hold relation
+set_false_path -hold -from $reg_to_core -to [get_clocks clk_core]
+
+# Register-port crossing, core to register side
+set core_to_reg [unit_cells u_reg_cdc {core_ack$* core_up$* core_rdata*}]
+# The register side reads the acknowledge and the core's reset state through two-flop synchronizers, and the held
+# read data only after it has seen the acknowledge. One core period bounds them all.
+set_max_delay $core_period -ignore_clock_latency -from $core_to_reg -to [get_clocks clk_reg]
+# The clocks are asynchronous, so these paths have no hold relation
+set_false_path -hold -from $core_to_reg -to [get_clocks clk_reg]
+
+# Stall and sample fan-out
+# The stall and run enables must reach every lane, ring and data-out gate in the cycle after the write request, and
+# the sample word every lane quad's distribution register. They are reported as one group.
+group_path -name stall_fanout -from [concat [unit_cells u_sample_mem stall_q*] [unit_cells u_correlator run_q*]]
+# Sample fan-out into the lane quads
+group_path -name stall_fanout -to [unit_cells u_correlator g_quad*dist_q*]
+
+# Scan chains
+# Stitching adds the chains after placement, with a lockup latch where one chain passes from the register-port flops
+# into core flops. The chain constraints apply once those latches exist.
+set lockup_latches [all_registers -level_sensitive -cells]
+set stitched [expr {[llength $lockup_latches] > 0}]
+
+if {$stitched} {
+    # Scan has no budget of its own, so bound the chain inputs by one core period
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
+    # Bound the chain outputs likewise
+    set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
+}
+
+# Scan hand-over between the clocks
+# Shift mode times the lockup latch's hand-over under the tester's common clock. At the functional periods the two
+# clocks are asynchronous and the path carries nothing while scan_en is low, so bound it like the register-port
+# crossing.
+if {$stitched && !$shift} {
+    # Lockup latches into the core flops, bounded like a crossing
+    set_max_delay $core_period -ignore_clock_latency -from $lockup_latches -to [get_clocks clk_core]
+    # No hold relation between asynchronous clocks
+    set_false_path -hold -from $lockup_latches -to [get_clocks clk_core]
+}
