@@ -1,7 +1,7 @@
 // Rouen-CHE top
 
 module rouen_che #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic        clk_core,
   input  logic        clk_reg,

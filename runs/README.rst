@@ -1,0 +1,17 @@
+Rouen-CHE runs
+==============
+
+Each run that decided something has a record beside this file. Slacks are at
+the slow corner (1.08 V, 125 C) with the functional constraints, in ns.
+Placement timing uses ideal clocks and estimated wires.
+
+=== ======== ========================= ======= ======= ====== ======== ==== ================
+Run Commit   Stage reached             WNS     TNS     Hold   Overflow DRC  Core (um)
+=== ======== ========================= ======= ======= ====== ======== ==== ================
+01  3e91017  detailed placement, 16 l. -0.498  -3.498  -0.704 --       --   2287 x 1516
+01  3e91017  detailed placement, 8 l.  -0.202  -0.939  -0.695 --       --   2142 x 1418
+=== ======== ========================= ======= ======= ====== ======== ==== ================
+
+Hold before the clock tree is not meaningful; it is listed for completeness.
+Overflow and DRC need global and detailed routing, which these runs did not
+reach.
