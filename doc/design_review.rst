@@ -1,0 +1,112 @@
+Rouen-CHE design review
+=======================
+
+The plan was reviewed against the requirements before any design work, and a
+second reading of the plan later added two cases (DR-10 and DR-11). Each row
+gives the failing case as it stood in the plan, the fix that the specification
+now carries, and the test or run that covers it. Bench runs are named by their
+plusargs in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Capture writes slot 0 while the engine gate is off, but the sample banks
+       hung below that gate, so no clock edge reached them and all four windows
+       were lost. Table writes during DRX were acknowledged and never clocked.
+     - serious
+     - The sample banks, their port multiplexers, the write side and the
+       table-write gates are on the free core branch. Only the read side (R2
+       onwards) is on the engine branch.
+     - bench ``test=drx``
+   * - DR-2
+     - ``rst_reg_n`` falls while the core samples address and write data,
+       which the reset had cleared, so a mixed word is written. ``rst_core_n``
+       clears read data just after acknowledge.
+     - serious
+     - Holding registers have no reset, each domain follows the other's reset
+       state through a synchronizer, and ``reg_ack`` is given only for a
+       request that is still up. The interface document gives the outcome for
+       each cycle of a transfer.
+     - bench ``test=reset_cut``, ``test=resets``
+   * - DR-3
+     - A late done lets ready rise over a half-written set, a strobe before
+       done makes JD read set k as set k+1, and DRX entry with ready high waits
+       for done forever. A read accepted with done meets the next set's write.
+     - serious
+     - Ready rises only for a complete set, done retires it at the edge that
+       samples it, the next set writes from the third edge after done, a strobe
+       without a complete set flags an overrun, and DRX entry clears the set.
+     - bench ``test=jd``, ``test=backlog``
+   * - DR-4
+     - A lag-0 imaginary sum of +40,000 saturates to +32,767, and negating it
+       gives -32,767 where the twin's own sum saturates to -32,768.
+     - serious
+     - The twin is rounded and saturated from the negated wide sum, in the RTL
+       and the model alike.
+     - bench ``test=arith``
+   * - DR-5
+     - Cell estimates were low, so the sizing rule picks 8 lanes, and without
+       a row buffer 8 lanes take 28,602 warm-up cycles.
+     - serious
+     - A 31-word row buffer feeds both MACs from one combined-memory read. The
+       budget is about 17,900 cycles at 16 lanes and 22,000 at 8.
+     - first synthesis in runs/, ``FIGURE warmup_cycles`` of ``test=workload``
+   * - DR-6
+     - 7,000 scan flops at 63.5 um2 left 8.5 um2 for each other cell, so the
+       planned core ran at 54 to 57% utilization.
+     - serious
+     - The outline is sized from the scan netlist at 52%, and every floorplan
+       coordinate is computed from it.
+     - ``scripts/check_floorplan.py`` in CI
+   * - DR-7
+     - Metal5 straps at a fixed pitch missed the combined memory's supply band.
+     - minor
+     - Each SRAM gets its own Metal5 straps over its bands.
+     - sign-off ``macros`` and ``grid``
+   * - DR-8
+     - An extra JD stage made the read latency five.
+     - minor
+     - The data-out register feeds the output register directly. The latency
+       is four.
+     - bench ``test=jd`` (latency at full rate and with gaps)
+   * - DR-9
+     - A strobe 300 cycles into warm-up armed slot 4 into the buffer that slot
+       0's passes were still reading.
+     - minor
+     - A window is armed only into a buffer that has been correlated, else it
+       is dropped and flagged.
+     - bench ``test=stalls``
+   * - DR-10
+     - JD holds set N until 5,000 cycles before strobe N+2. Set N+1 then
+       completes after strobe N+2, waits, and strobe N+3 presents it as slot
+       N+2's set with no flag. A strobe while JD still reads set N also let the
+       old set pass as new.
+     - serious
+     - Each set carries its slot index and is presented only by the strobe
+       that follows its slot. A set that completes after that strobe is
+       discarded with SET_LATE. A strobe while a set is presented flags
+       SET_OVERRUN and leaves ready high until done. When done and a strobe
+       meet, done acts first.
+     - bench ``test=jd``
+   * - DR-11
+     - The stall was decided from the bank read in cycle t. When the address
+       counter moved to the other bank at E(t+1), or started from idle, the
+       write took that bank's port at E(t+2) with no stall, and a pass used
+       stale data.
+     - serious
+     - The stall is decided from the bank and read enable that the counter
+       will present in cycle t+1, including a hold by a stall in cycle t.
+     - bench ``test=stalls`` (writes at every offset around each bank change)
+
+Checked and found sound in the first review: the stall freeze (single,
+consecutive, other bank, first and last cycle of a pass), the code ring's
+alignment, 16-bit exactness of the correlation, the SRAM read path with a
+pin-edge register, hold at the SRAMs' fast corner, the north row's fit, the
+south pin field, the west pins, the port budgets and the 0.6 ns skew budget.
