@@ -91,10 +91,16 @@ module che_matrix (
   logic [4:0]  block_shift_q;
   logic [1:0]  region_q;
   logic [6:0]  tap_q;
+  logic [15:0] cr_half;
+  logic [15:0] cr_half_less;
+  logic [31:0] guard_mask;
+  logic [31:0] sticky_mask;
 
   assign next_code = code + 4'd1;
 
   // Hold the settings for the whole set
+  // The rounding constants are decoded once for the set, so that no decoder
+  // sits in front of the rounding adders.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_code <= 4'd0;
@@ -103,6 +109,10 @@ module che_matrix (
       region_q <= 2'd0;
       tap_q <= 7'd0;
       rd_bank <= 1'b0;
+      cr_half <= 16'd0;
+      cr_half_less <= 16'd0;
+      guard_mask <= 32'd0;
+      sticky_mask <= 32'd0;
     end else if (start && state == IDLE) begin
       last_code <= codes_minus_1;
       cr_shift_q <= cr_shift;
@@ -110,6 +120,10 @@ module che_matrix (
       region_q <= region;
       tap_q <= tap;
       rd_bank <= phase;
+      cr_half <= (16'd1 << cr_shift) >> 1;
+      cr_half_less <= ((16'd1 << cr_shift) - 16'd1) >> 1;
+      guard_mask <= (32'd1 << block_shift) >> 1;
+      sticky_mask <= ((32'd1 << block_shift) - 32'd1) >> 1;
     end
   end
 
@@ -446,17 +460,12 @@ module che_matrix (
   end
 
   // Bias combined responses for rounding half away from zero
-  logic [15:0]        cr_half;
-  logic [15:0]        cr_half_less;
   logic               response_valid;
   logic [8:0]         response_entry;
   logic signed [20:0] ant0_re_biased;
   logic signed [20:0] ant0_im_biased;
   logic signed [20:0] ant1_re_biased;
   logic signed [20:0] ant1_im_biased;
-
-  assign cr_half = (16'd1 << cr_shift_q) >> 1;
-  assign cr_half_less = cr_half == 16'd0 ? 16'd0 : cr_half - 16'd1;
 
   // A combined response fits 21 bits, so the upper accumulator bits are not needed
   function automatic logic signed [20:0] bias_away(input logic [20:0] sum, input logic [15:0] half, input logic [15:0] half_less);
@@ -513,9 +522,14 @@ module che_matrix (
   end
 
   // Add both antennas of a block entry
+  // The halves are added apart, and the next stage carries into the upper one.
   logic               summed;
   logic [8:0]         summed_entry;
   logic               summed_twin;
+  logic [16:0]        block_re_lower;
+  logic [16:0]        block_im_lower;
+  logic [15:0]        block_re_upper;
+  logic [15:0]        block_im_upper;
   logic signed [31:0] block_re;
   logic signed [31:0] block_im;
 
@@ -530,13 +544,16 @@ module che_matrix (
   always_ff @(posedge clk) begin
     summed_entry <= acc_term.entry;
     summed_twin <= acc_term.twin;
-    block_re <= ant0_acc_re + ant1_acc_re;
-    block_im <= ant0_acc_im + ant1_acc_im;
+    block_re_lower <= 17'(ant0_acc_re[15:0]) + 17'(ant1_acc_re[15:0]);
+    block_im_lower <= 17'(ant0_acc_im[15:0]) + 17'(ant1_acc_im[15:0]);
+    block_re_upper <= ant0_acc_re[31:16] + ant1_acc_re[31:16];
+    block_im_upper <= ant0_acc_im[31:16] + ant1_acc_im[31:16];
   end
 
+  assign block_re = {block_re_upper + 16'(block_re_lower[16]), block_re_lower[15:0]};
+  assign block_im = {block_im_upper + 16'(block_im_lower[16]), block_im_lower[15:0]};
+
   // Shift, keeping the guard bit and a sticky bit for ties to even
-  logic [31:0]        guard_mask;
-  logic [31:0]        sticky_mask;
   logic               shifted;
   logic [8:0]         shifted_entry;
   logic               shifted_twin;
@@ -546,9 +563,6 @@ module che_matrix (
   logic               guard_im;
   logic               sticky_re;
   logic               sticky_im;
-
-  assign guard_mask = (32'd1 << block_shift_q) >> 1;
-  assign sticky_mask = guard_mask == 32'd0 ? 32'd0 : guard_mask - 32'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
