@@ -10,36 +10,36 @@ to E(n+1). Every output is driven from a register.
 Ports
 -----
 
-================================ ===== ======== ========== ======= ==========================================
-Port                             Dir   Clock    Budget     Edge    Function
-================================ ===== ======== ========== ======= ==========================================
-``clk_core``                     in    --       --         west    core clock, 122.88 MHz
-``clk_reg``                      in    --       --         west    register-port clock, 26 MHz
-``rst_core_n``                   in    async    --         west    core reset, active low
-``rst_reg_n``                    in    async    --         west    register-port reset, active low
-``smp_data[63:0]``               in    clk_core in 3.7 ns  south   one chip, both phases and antennas
-``smp_valid``                    in    clk_core in 3.7 ns  south   ``smp_data`` holds a word
-``slot_strobe``                  in    clk_core in 4.0 ns  west    slot boundary, one-cycle pulse
-``jd_addr[10:0]``                in    clk_core in 3.3 ns  south   JD read address
-``jd_valid``                     in    clk_core in 3.3 ns  south   JD read request
-``jd_matrix_done``               in    clk_core in 3.3 ns  south   JD has finished with the set
-``jd_ready``                     out   clk_core out 3.3 ns south   reads are accepted
-``jd_rdata[63:0]``               out   clk_core out 3.3 ns south   read data
-``jd_rvalid``                    out   clk_core out 3.3 ns south   ``jd_rdata`` holds a read's data
-``jd_matrix_ready``              out   clk_core out 3.3 ns south   a matrix set is presented
-``tc_value[15:0]``               out   clk_core out 4.0 ns west    timing correction, eighths of a chip
-``tc_valid``                     out   clk_core out 4.0 ns west    new ``tc_value``, one-cycle pulse
-``reg_req``                      in    clk_reg  in 15.4 ns west    register request
-``reg_write``                    in    clk_reg  in 15.4 ns west    1 write, 0 read
-``reg_addr[15:0]``               in    clk_reg  in 15.4 ns west    register address
-``reg_wdata[31:0]``              in    clk_reg  in 15.4 ns west    write data
-``reg_ack``                      out   clk_reg  out 15.4 ns west   acknowledge
-``reg_rdata[31:0]``              out   clk_reg  out 15.4 ns west   read data
-``scan_en``                      in    both     --         west    scan shift enable
-``scan_mode``                    in    both     --         west    test mode: reset bypass, SRAMs off
-``scan_in[7:0]``                 in    both     --         west    scan chain inputs
-``scan_out[7:0]``                out   both     --         west    scan chain outputs
-================================ ===== ======== ========== ======= ==========================================
+=================== === ======== =========== ===== ====================================
+Port                Dir Clock    Budget      Edge  Function
+=================== === ======== =========== ===== ====================================
+``clk_core``        in  --       --          west  core clock, 122.88 MHz
+``clk_reg``         in  --       --          west  register-port clock, 26 MHz
+``rst_core_n``      in  async    --          west  core reset, active low
+``rst_reg_n``       in  async    --          west  register-port reset, active low
+``smp_data[63:0]``  in  clk_core in 3.7 ns   south one chip, both phases and antennas
+``smp_valid``       in  clk_core in 3.7 ns   south ``smp_data`` holds a word
+``slot_strobe``     in  clk_core in 4.0 ns   west  slot boundary, one-cycle pulse
+``jd_addr[10:0]``   in  clk_core in 3.3 ns   south JD read address
+``jd_valid``        in  clk_core in 3.3 ns   south JD read request
+``jd_matrix_done``  in  clk_core in 3.3 ns   south JD has finished with the set
+``jd_ready``        out clk_core out 3.3 ns  south reads are accepted
+``jd_rdata[63:0]``  out clk_core out 3.3 ns  south read data
+``jd_rvalid``       out clk_core out 3.3 ns  south ``jd_rdata`` holds a read's data
+``jd_matrix_ready`` out clk_core out 3.3 ns  south a matrix set is presented
+``tc_value[15:0]``  out clk_core out 4.0 ns  west  timing correction, eighths of a chip
+``tc_valid``        out clk_core out 4.0 ns  west  new ``tc_value``, one-cycle pulse
+``reg_req``         in  clk_reg  in 15.4 ns  west  register request
+``reg_write``       in  clk_reg  in 15.4 ns  west  1 write, 0 read
+``reg_addr[15:0]``  in  clk_reg  in 15.4 ns  west  register address
+``reg_wdata[31:0]`` in  clk_reg  in 15.4 ns  west  write data
+``reg_ack``         out clk_reg  out 15.4 ns west  acknowledge
+``reg_rdata[31:0]`` out clk_reg  out 15.4 ns west  read data
+``scan_en``         in  both     --          west  scan shift enable
+``scan_mode``       in  both     --          west  test mode: reset bypass, SRAMs off
+``scan_in[7:0]``    in  both     --          west  scan chain inputs
+``scan_out[7:0]``   out both     --          west  scan chain outputs
+=================== === ======== =========== ===== ====================================
 
 Budgets count from the mean clock arrival at the registers. Every input is
 driven by ``sg13g2_buf_4`` and every output carries 20 fF. In functional use

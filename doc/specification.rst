@@ -20,25 +20,27 @@ block works inside, its arithmetic, its floorplan and its clocking.
 Units
 -----
 
-============== ================= ===================================================== ==================
-Unit           Module            Function                                              Clock branch
-============== ================= ===================================================== ==================
-top            ``rouen_che``     instances, SRAM wrappers, clock gates                 --
-capture        ``che_capture``   input registers, window counter, registered write     free core
-sample memory  ``che_sample_mem`` two sample banks, port multiplexers, stall          free core, engine
-correlator     ``che_correlator`` address counter, distribution, lanes, write-out     engine
-lane           ``che_lane``      four complex accumulators and their shadow registers  lane gate
-code rotator   ``che_rotator``   128-chip midamble ring                                ring gate
-timing tracker ``che_tracker``   tap energies, peak search, discriminator, correction  engine
-matrix         ``che_matrix``    combined responses, lag-0 and lag-1 blocks            engine
-complex MAC    ``che_cmac``      pipelined complex multiply-accumulate (two)           engine
-JD port        ``che_jd_port``   read port, matrix-ready/done handshake, set state     free core
-registers      ``che_regs``      control, status, midamble and code tables             free core, gated
-reg crossing   ``che_reg_cdc``   request/acknowledge crossing                          ``clk_reg``, core
-sequencer      ``che_sequencer`` DRX capture, wake-up, warm-up, live schedule          free core
-wrappers       ``che_sram_512x64``, ``che_sram_512x32``, ``che_clock_gate``,           --
-               ``che_sync``, ``che_reset_sync``
-============== ================= ===================================================== ==================
+============== =================== ==================================================== =================
+Unit           Module              Function                                             Clock branch
+============== =================== ==================================================== =================
+top            ``rouen_che``       instances, SRAM wrappers, clock gates                --
+capture        ``che_capture``     input registers, window counter, registered write    free core
+sample memory  ``che_sample_mem``  two sample banks, port multiplexers, stall           free core, engine
+correlator     ``che_correlator``  address counter, distribution, lanes, write-out      engine
+lane           ``che_lane``        four complex accumulators and their shadow registers lane gate
+code rotator   ``che_rotator``     128-chip midamble ring                               ring gate
+timing tracker ``che_tracker``     tap energies, peak search, discriminator, correction engine
+matrix         ``che_matrix``      combined responses, lag-0 and lag-1 blocks           engine
+complex MAC    ``che_cmac``        pipelined complex multiply-accumulate (two)          engine
+JD port        ``che_jd_port``     read port, matrix-ready/done handshake, set state    free core
+registers      ``che_regs``        control, status, midamble and code tables            free core, gated
+reg crossing   ``che_reg_cdc``     request/acknowledge crossing                         ``clk_reg``, core
+sequencer      ``che_sequencer``   DRX capture, wake-up, warm-up, live schedule         free core
+============== =================== ==================================================== =================
+
+The kit's cells sit behind the wrappers ``che_sram_512x64``, ``che_sram_512x32``,
+``che_clock_gate`` (``sg13g2_slgcp_1``), ``che_sync`` (two-flop synchronizer)
+and ``che_reset_sync`` (reset synchronizer with scan bypass).
 
 The number of correlator lanes is the parameter ``LANES`` (8, 16 or 32). Every
 value meets the warm-up budget. It is set from the cell count of the first
@@ -51,14 +53,29 @@ All six memories are single-ported IHP macros. Their BIST ports are tied off,
 ``A_DLY`` is tied to 1, and the memory enable is held low while ``scan_mode``
 is high.
 
-=============================== ===================================== ================================== =====================
-Instance                        Macro                                 Address                            Word (63:0 or 31:0)
-=============================== ===================================== ================================== =====================
-``u_smp_bank0``, ``u_smp_bank1`` RM_IHPSG13_1P_512x64_c2_bm_bist      buffer base + chip (0 to 207)      one chip, see below
-``u_ir_bank0``, ``u_ir_bank1``   RM_IHPSG13_1P_512x64_c2_bm_bist      buffer*128 + tap; bank = phase     ant1 I, ant1 Q, ant0 I, ant0 Q (16 bit)
-``u_comb_mem``                   RM_IHPSG13_1P_512x64_c2_bm_bist      code*32 + chip (chips 0 to 30)     ant1 I, ant1 Q, ant0 I, ant0 Q (12 bit, sign-extended to 16)
-``u_corr_mem``                   RM_IHPSG13_1P_512x32_c2_bm_bist      lag-0 at 16k+l, lag-1 at 256+16k+l I (31:16), Q (15:0)
-=============================== ===================================== ================================== =====================
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Address
+     - Word
+   * - ``u_smp_bank0``, ``u_smp_bank1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - buffer base + chip (0 to 207)
+     - one chip, see below
+   * - ``u_ir_bank0``, ``u_ir_bank1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - buffer*128 + tap, bank = phase
+     - ant1 I, ant1 Q, ant0 I, ant0 Q (16 bit each)
+   * - ``u_comb_mem``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - code*32 + chip (chips 0 to 30)
+     - ant1 I, ant1 Q, ant0 I, ant0 Q (12 bit, sign-extended to 16)
+   * - ``u_corr_mem``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - lag-0 at 16k+l, lag-1 at 256+16k+l
+     - I (31:16), Q (15:0)
 
 A sample word holds, from bit 63 down, antenna 1 phase 1, antenna 1 phase 0,
 antenna 0 phase 1 and antenna 0 phase 0. Each is 16 bits with I in the upper
@@ -223,17 +240,17 @@ when the matrix phase would start, the phase is skipped.
 Warm-up cycle budget
 ~~~~~~~~~~~~~~~~~~~~
 
-=================== ========================================== ============ ===========
-Phase               Work                                       16 lanes     8 lanes
-=================== ========================================== ============ ===========
+=================== =========================================== ============ ============
+Phase               Work                                        16 lanes     8 lanes
+=================== =========================================== ============ ============
 wake-up             gate on, settling, pipeline fill            about 25     about 25
-correlation         4 slots x 128/LANES passes x 128 words     4,096 + fill 8,192 + fill
+correlation         4 slots x 128/LANES passes x 128 words      4,096 + fill 8,192 + fill
 timing              4 regions x 256 positions, one read a cycle 1,024 + fill 1,024 + fill
-combined responses  K x 256 terms                              4,096 + fill 4,096 + fill
-lag-0 block         K rows of 31 reads, 136 entries x 31       4,712        4,712
-lag-1 block         256 entries x 15                           3,840        3,840
-total (K = 16)                                                 about 17,900 about 22,000
-=================== ========================================== ============ ===========
+combined responses  K x 256 terms                               4,096 + fill 4,096 + fill
+lag-0 block         K rows of 31 reads, 136 entries x 31        4,712        4,712
+lag-1 block         256 entries x 15                            3,840        3,840
+total (K = 16)                                                  about 17,900 about 22,000
+=================== =========================================== ============ ============
 
 The budget is 28,000 cycles from the write of the last stored midamble chip to
 the end of the matrix set. The testbench's workload run measures it.
