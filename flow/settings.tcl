@@ -97,3 +97,45 @@ set buffer_cells sg13g2_buf_*
 set signal_layers Metal2-Metal5
 set place_density 0.60
 set tie_ports {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
+
+# Corners
+# Repair after the tree works on both corners at once. The SRAMs' fast
+# views are characterized at -55 C, the cells' at -40 C.
+set fast_libs [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $sram_masters {
+    lappend fast_libs $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Clock tree
+# The tree may spend half of the core skew budget of 0.6 ns, leaving the
+# rest to routing and extraction. Hold repair keeps 0.1 ns in hand, which
+# the SRAM data inputs need at the fast corner.
+set engine_gate u_engine_gate.u_cell
+set engine_gate_distance 12.0
+set clock_cluster_size 8
+set clock_max_skew 0.3
+set hold_margin 0.1
+
+# Global routing
+# Metal2 and Metal3 keep most of their tracks for pin access, which eases
+# detailed routing. TopMetal1 carries the supply straps alone and TopMetal2
+# is left to the chip.
+set route_layers Metal2-Metal5
+set layer_adjustments {
+    Metal2 0.65
+    Metal3 0.5
+    Metal4 0.15
+    Metal5 0.15
+}
+set diode_cell sg13g2_antennanp
+set antenna_margin 10
+
+# Detailed routing and fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Extraction
+# The slow corner reads the extracted capacitance 12% high and the fast
+# corner 12% low, as sign-off does with these rules.
+set extraction_rules $platform_dir/IHP_rcx_patterns.rules
+set corner_capacitance {slow 1.12 fast 0.88}

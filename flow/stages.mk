@@ -4,7 +4,7 @@ LAYOUT_DIR ?= $(BUILD)/flow
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= constraints/flow.sdc
 FUNC_SDC ?= constraints/func.sdc
-LAYOUT_STAGES := floorplan macros pins grid scan global_place chains place
+LAYOUT_STAGES := floorplan macros pins grid scan global_place chains place cts global_route route final
 OPENROAD ?= openroad
 
 # Run a stage's script on the database of the stage before it
@@ -58,3 +58,79 @@ test-floorplan-check:
 	@grep '^FAIL' $(LAYOUT_DIR)/macro_flipped.log
 	@grep -q '^FAIL macros: u_jd_port.u_corr_mem.u_macro orientation: FN' $(LAYOUT_DIR)/macro_flipped.log
 	@echo "the check refused the flipped macro"
+
+# Stages after placement
+$(LAYOUT_DIR)/cts/rouen_che.odb: $(LAYOUT_DIR)/place/rouen_che.odb flow/corners.tcl $(FLOW_SDC) $(SDC_FILES)
+$(LAYOUT_DIR)/global_route/rouen_che.odb: $(LAYOUT_DIR)/cts/rouen_che.odb flow/corners.tcl $(FLOW_SDC) $(SDC_FILES)
+$(LAYOUT_DIR)/route/rouen_che.odb: $(LAYOUT_DIR)/global_route/rouen_che.odb flow/corners.tcl $(FLOW_SDC) $(SDC_FILES)
+$(LAYOUT_DIR)/final/rouen_che.odb: $(LAYOUT_DIR)/route/rouen_che.odb
+%/final/rouen_che.def %/final/rouen_che.v: %/final/rouen_che.odb ;
+
+# Extract and time the routed layout
+$(LAYOUT_DIR)/final/timing_summary.rpt: SHELL := /bin/bash
+$(LAYOUT_DIR)/final/timing_summary.rpt: .SHELLFLAGS := -o pipefail -c
+$(LAYOUT_DIR)/final/timing_summary.rpt: $(LAYOUT_DIR)/final/rouen_che.odb flow/extract.tcl flow/corners.tcl \
+		$(FLOW_SDC) $(SDC_FILES)
+	$(layout_env) $(pnr_command) flow/extract.tcl 2>&1 | tee $(@D)/extract.log
+%/final/rouen_che_slow.spef %/final/rouen_che_fast.spef: %/final/timing_summary.rpt ;
+
+# Stream the layout with the cells' layouts
+# Each SRAM's views are the flow platform's where it has them, else the
+# kit's, as flow/settings.tcl picks its LEF.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+PYTHON_EXE ?= python3
+sram_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(2)/$(1).$(2)) $(KIT_LIBS)/sg13g2_sram/$(2)/$(1).$(2))
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach master,$(SRAM_MASTERS),$(call sram_view,$(master),lef))
+LAYOUT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach master,$(SRAM_MASTERS),$(call sram_view,$(master),gds))
+
+$(LAYOUT_DIR)/final/rouen_che.gds: $(LAYOUT_DIR)/final/rouen_che.def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $< --top rouen_che --map $(PLATFORM_DIR)/sg13g2.map \
+		$(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(LAYOUT_GDS)) --out $@
+
+# Draw the routed layout
+$(LAYOUT_DIR)/final/rouen_che.png: $(LAYOUT_DIR)/final/rouen_che.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_WIDTH=900 \
+		$(OPENROAD) -exit -no_splash scripts/layout_picture.tcl
+
+final: $(LAYOUT_DIR)/final/timing_summary.rpt $(LAYOUT_DIR)/final/rouen_che.gds $(LAYOUT_DIR)/final/rouen_che.png
+
+# Hand-off views
+HANDOFF_DIR ?= $(LAYOUT_DIR)/handoff
+handoff_views := $(addprefix $(HANDOFF_DIR)/rouen_che,.gds .v .lef .sdc _slow.lib _fast.lib _slow.spef _fast.spef)
+handoff_env = $(layout_env) HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
+
+$(HANDOFF_DIR)/rouen_che.lef $(HANDOFF_DIR)/rouen_che.sdc $(HANDOFF_DIR)/rouen_che_slow.lib \
+		$(HANDOFF_DIR)/rouen_che_fast.lib: SHELL := /bin/bash
+$(HANDOFF_DIR)/rouen_che.lef $(HANDOFF_DIR)/rouen_che.sdc $(HANDOFF_DIR)/rouen_che_slow.lib \
+		$(HANDOFF_DIR)/rouen_che_fast.lib: .SHELLFLAGS := -o pipefail -c
+
+$(HANDOFF_DIR)/rouen_che.lef $(HANDOFF_DIR)/rouen_che.sdc &: $(LAYOUT_DIR)/final/rouen_che_slow.spef flow/handoff.tcl \
+		$(FUNC_SDC) $(SDC_FILES)
+	mkdir -p $(@D)
+	$(handoff_env) $(pnr_command) flow/handoff.tcl 2>&1 | tee $(@D)/handoff.log
+
+# Write each corner's view in a session of its own
+$(HANDOFF_DIR)/rouen_che_%.lib: $(HANDOFF_DIR)/rouen_che.sdc $(LAYOUT_DIR)/final/rouen_che_%.spef flow/timing_model.tcl
+	$(handoff_env) CORNER=$* $(pnr_command) flow/timing_model.tcl 2>&1 | tee $(@D)/timing_model_$*.log
+
+$(HANDOFF_DIR)/rouen_che_%.spef: $(LAYOUT_DIR)/final/rouen_che_%.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/rouen_che.gds $(HANDOFF_DIR)/rouen_che.v: $(HANDOFF_DIR)/%: $(LAYOUT_DIR)/final/%
+	mkdir -p $(@D)
+	cp $< $@
+
+# Sign off the layout
+# The configuration reads the netlist, DEF and GDS of the default build folder. The own checks run in a second make
+# call, so that they pick the final layout, and run even when the sign-off fails.
+signoff: $(LAYOUT_DIR)/final/rouen_che.gds $(LAYOUT_DIR)/final/timing_summary.rpt
+	status=0; \
+	signoff run signoff/rouen_che.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+.PHONY: final handoff
+handoff: $(handoff_views)
