@@ -54,4 +54,12 @@ eqcheck: $$(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/eqcheck/rouen_che.job tools/eq
 	    tools/eqcheck/rouen_che.job > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml
 
+# Check benches
+# The kit's cell and SRAM models serve the RTL and the netlists alike. Their specify blocks are turned off, since
+# every delay and limit in them is zero.
+SIM_MODELS := $(addprefix $(KIT_LIBS)/,sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v)
+sim_bench = $(SIM) -nospecify --timescale 1ns/1ps --threads $(THREADS) --top $(1) $(addprefix -v ,$(SIM_MODELS)) $(2)
+
 .PHONY: synth eqcheck FORCE
