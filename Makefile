@@ -12,6 +12,25 @@ all: place
 
 include tools/tools.mk
 include flow/stages.mk
+include flow/checks.mk
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
+
+# Continuous integration
+SIGNOFF := signoff run signoff/rouen_che.toml -j $(THREADS)
+
+model-check:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+
+function-check:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+early-check: place
+	$(SIGNOFF) --early $(BUILD)/flow/place/rouen_che.def --out $(BUILD)/signoff/early
+
+ci: model-check function-check place check-floorplan test-floorplan-check eqcheck early-check
+	@echo "ci: every step passed"
+
+.PHONY: model-check function-check early-check
