@@ -10,8 +10,12 @@ Run Commit   Stage reached             WNS     TNS     Hold   Overflow DRC  Core
 === ======== ========================= ======= ======= ====== ======== ==== ================
 01  3e91017  detailed placement, 16 l. -0.498  -3.498  -0.704 --       --   2287 x 1516
 01  3e91017  detailed placement, 8 l.  -0.202  -0.939  -0.695 --       --   2142 x 1418
+02  f87696a  detailed placement        +0.061  0.000   -0.704 --       --   2186 x 1448
+03  d041bb1  sign-off, SIGNOFF PASS    +0.515  0.000   +0.072 3 tracks 0    2186 x 1448
 === ======== ========================= ======= ======= ====== ======== ==== ================
 
 Hold before the clock tree is not meaningful; it is listed for completeness.
-Overflow and DRC need global and detailed routing, which these runs did not
-reach.
+Overflow and DRC need global and detailed routing, which runs 01 and 02 did
+not reach. From run 03 on the slacks are the sign-off's, worst over both modes
+and corners, with extracted parasitics, and DRC counts the router's and the
+kit deck's markers.
