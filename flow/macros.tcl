@@ -73,6 +73,23 @@ dict for {role inst} $macros {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Thin out the cells at the inner macro corners
+# Global routing overflowed by one track where the halo corners of sample
+# bank 0 and the combined memory meet the supply via stacks. A partial
+# blockage around each corner that faces the core keeps the pins there sparse.
+set corner [expr {round($corner_blockage * $dbu)}]
+dict for {role inst} $macros {
+    set box [$inst getBBox]
+    foreach x [list [$box xMin] [$box xMax]] {
+        foreach y [list [$box yMin] [$box yMax]] {
+            if {$x <= [$core xMin] || $x >= [$core xMax] || $y <= [$core yMin] || $y >= [$core yMax]} continue
+            set blockage [odb::dbBlockage_create $block [expr {$x - $corner}] [expr {$y - $corner}] \
+                [expr {$x + $corner}] [expr {$y + $corner}]]
+            $blockage setMaxDensity $corner_density
+        }
+    }
+}
+
 # Check the macros
 set grid [[$db getTech] getManufacturingGrid]
 set faults {}

@@ -42,6 +42,8 @@ set scan_twins {
 # Macros
 set macro_gap 20.0
 set macro_halo 10.0
+set corner_blockage 30.0
+set corner_density 30.0
 set comb_mem_height 600.0
 set macro_places {
     ir_bank0  *u_ir_bank0*  north
@@ -115,16 +117,17 @@ set engine_gate u_engine_gate.u_cell
 set engine_gate_distance 12.0
 set clock_cluster_size 8
 set clock_max_skew 0.3
-set hold_margin 0.1
+set hold_margin 0.12
 
 # Global routing
-# Metal2 and Metal3 keep most of their tracks for pin access, which eases
-# detailed routing. TopMetal1 carries the supply straps alone and TopMetal2
-# is left to the chip.
+# Global routing leaves 45% of Metal2 and 35% of Metal3 to pin access. Larger
+# reductions left it a track short at a few gcells, and detailed routing is
+# fast enough without them. TopMetal1 carries the supply straps
+# alone and TopMetal2 is left to the chip.
 set route_layers Metal2-Metal5
 set layer_adjustments {
-    Metal2 0.65
-    Metal3 0.5
+    Metal2 0.45
+    Metal3 0.35
     Metal4 0.15
     Metal5 0.15
 }
