@@ -8,7 +8,7 @@ behaviour are in the interface document (Rouen-CHE interface).
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/``:
+``make handoff`` writes the views into ``build/flow/handoff/``:
 
 ============================== ==============================================
 View                           Use
