@@ -43,7 +43,7 @@ EQUIV_DIR = $(realpath $(BUILD))/flow/eqcheck
 %/place/rouen_che.v: %/place/rouen_che.odb ;
 
 .SECONDEXPANSION:
-eqcheck: $$(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/eqcheck/rouen_che.job tools/eqcheck/drop_outputs.tcl
+equivalence: $$(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/eqcheck/rouen_che.job tools/eqcheck/drop_outputs.tcl
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH) ref --top rouen_che --lib $(STDCELL_SLOW) --lib $(SRAM64_SLOW) --lib $(SRAM32_SLOW) -G LANES=$(LANES) \
@@ -62,4 +62,4 @@ SIM_MODELS := $(addprefix $(KIT_LIBS)/,sg13g2_stdcell/verilog/sg13g2_udp.v sg13g
 	sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v)
 sim_bench = $(SIM) -nospecify --timescale 1ns/1ps --threads $(THREADS) --top $(1) $(addprefix -v ,$(SIM_MODELS)) $(2)
 
-.PHONY: synth eqcheck FORCE
+.PHONY: synth equivalence FORCE
