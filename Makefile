@@ -30,7 +30,7 @@ function-check:
 early-check: place
 	$(SIGNOFF) --early $(BUILD)/flow/place/rouen_che.def --out $(BUILD)/signoff/early
 
-ci: model-check function-check place check-floorplan test-floorplan-check eqcheck early-check
+ci: model-check function-check place check-floorplan test-floorplan-check equivalence early-check
 	@echo "ci: every step passed"
 
 .PHONY: model-check function-check early-check

@@ -1,4 +1,4 @@
-# Layout stage helpers
+# Layout stage procedures
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
