@@ -4,6 +4,13 @@ BUILD ?= build
 LANES ?= 8
 THREADS ?= 4
 
+# Locate the kit and the flow platform
+# Both fall back to their install folders on the build machine, so that a run
+# from a bare environment finds them.
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 
 .PHONY: all synth place signoff ci clean
