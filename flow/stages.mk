@@ -96,6 +96,13 @@ $(LAYOUT_DIR)/final/rouen_che.png: $(LAYOUT_DIR)/final/rouen_che.def scripts/lay
 
 final: $(LAYOUT_DIR)/final/timing_summary.rpt $(LAYOUT_DIR)/final/rouen_che.gds $(LAYOUT_DIR)/final/rouen_che.png
 
+# Draw the pictures that doc/images keeps
+doc-pictures: $(LAYOUT_DIR)/place/rouen_che.odb $(LAYOUT_DIR)/final/rouen_che.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_DIR)/place/rouen_che.def LAYOUT_PNG=doc/images/rouen_che_placed.png \
+		LAYOUT_WIDTH=600 $(OPENROAD) -exit -no_splash scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_DIR)/final/rouen_che.def LAYOUT_PNG=doc/images/rouen_che_routed.png \
+		LAYOUT_WIDTH=600 $(OPENROAD) -exit -no_splash scripts/layout_picture.tcl
+
 # Hand-off views
 HANDOFF_DIR ?= $(LAYOUT_DIR)/handoff
 handoff_views := $(addprefix $(HANDOFF_DIR)/rouen_che,.gds .v .lef .sdc _slow.lib _fast.lib _slow.spef _fast.spef)
@@ -132,5 +139,5 @@ signoff: $(LAYOUT_DIR)/final/rouen_che.gds $(LAYOUT_DIR)/final/timing_summary.rp
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-.PHONY: final handoff
+.PHONY: final handoff doc-pictures
 handoff: $(handoff_views)
