@@ -266,6 +266,8 @@ Address         Name         Access Fields
 A write takes effect at the core's access edge. You can write the tables in
 any state, including DRX. A table write while the engine uses that table takes
 effect mid-run, so write the tables before DRX entry or during DRX capture.
+SHIFTS and CODES are different: the matrix unit takes them when a set
+starts, so a write during a set applies from the next set.
 A DRX request is taken in IDLE at once, and in LIVE at the first cycle in
 which the engine is idle (waiting for a window or for the matrix memories). It
 is held in WAKE and WARM until live entry. In DRX a request is taken at once

@@ -1537,12 +1537,34 @@ module rouen_che_tb;
     load_case("arith");
     count_extremes(0);
     program_case(1'b0);
+    read_lanes();
     enter_drx();
     clear_flags();
     tc_next = 0;
     tc_end = case_sets;
     capture_windows(PACE_FULL);
-    wait_set_complete(40000, complete_edge);
+
+    // Rewrite SHIFTS while the combined responses are formed
+    // The set takes SHIFTS at its start, so it must still match the case.
+    // The write lands about 1,500 cycles into the combined-response phase,
+    // after the wake-up, the correlation passes and the tracking run.
+    begin
+      logic [31:0] shifts;
+      logic [31:0] changed;
+      logic [31:0] status;
+      shifts = 32'(case_register(ADDR_SHIFTS));
+      changed = shifts;
+      changed[3:0] = shifts[3:0] < 4'd8 ? shifts[3:0] + 4'd6 : shifts[3:0] - 4'd6;
+      changed[12:8] = shifts[12:8] ^ 5'h0C;
+      core_wait_until(last_chip_edge + 50 + 65536 / lanes + 1080 + 1500);
+      reg_write_word(ADDR_SHIFTS, changed);
+      read_status(status);
+      if (int'(status[2:0]) != STATE_WARM || status[4])
+        fail($sformatf("SHIFTS rewrite missed the set in progress (STATUS 0x%08h)", status));
+      else note($sformatf("SHIFTS rewritten to 0x%08h during the set, case value 0x%08h", changed, shifts));
+      wait_set_complete(40000, complete_edge);
+      reg_write_word(ADDR_SHIFTS, shifts);
+    end
     core_sync();
     presents_before = presents;
     strobe_only();
