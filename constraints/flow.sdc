@@ -19,3 +19,8 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_en scan_
 set_false_path -hold -from $test_inputs
 # Scan outputs have no hold relation either
 set_false_path -hold -to $test_outputs
+
+# SRAM inputs
+# The SRAMs need 0.37 ns of hold at the fast corner, and extraction takes up to 90 ps of the hold that layout sees
+# on the global-route estimate of these paths. Layout therefore repairs them against 0.1 ns more hold uncertainty.
+set_clock_uncertainty -hold 0.15 [get_pins *u_macro/A_CLK]
