@@ -14,11 +14,12 @@ Run Commit   Stage reached             WNS     TNS     Hold   Overflow DRC  Core
 03  d041bb1  sign-off, SIGNOFF PASS    +0.515  0.000   +0.072 3 tracks 0    2186 x 1448
 04  336d22f  final, four attempts      +0.341  0.000   +0.035 0        0    2186 x 1448
 05  a39eeb0  sign-off, SIGNOFF PASS    +0.387  0.000   +0.038 0        0    2186 x 1448
+06  52561e8  sign-off, SIGNOFF PASS    +0.354  0.000   +0.105 0        0    2186 x 1448
 === ======== ========================= ======= ======= ====== ======== ==== ================
 
 Hold before the clock tree is not meaningful; it is listed for completeness.
 Overflow and DRC need global and detailed routing, which runs 01 and 02 did
-not reach. Runs 03 and 05 give the sign-off's slacks, worst over both modes
+not reach. Runs 03, 05 and 06 give the sign-off's slacks, worst over both modes
 and corners, with extracted parasitics, and DRC counts the router's and the
 kit deck's markers. Run 04 gives the flow's own routed figures of the attempt
 that was taken (d), and DRC counts the router's markers alone.
