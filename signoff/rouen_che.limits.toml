@@ -72,3 +72,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_warmup_cycles"
 max = 28000
+
+# Outline, fixed at RTL freeze: the rectangle of 1.5:1 that 52% starting
+# utilization gives, die 2,206.56 x 1,470.42 um.
+[[goal]]
+figure = "die_area_um2"
+min = 3244560
+max = 3244580
