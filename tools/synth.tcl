@@ -38,7 +38,7 @@ if {$view eq "units"} {
 
 # Read the design
 read_rtl -top rouen_che -parameter LANES=$lanes {*}$rtl_files
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir $::env(SIGNOFF_HOME) constraints/func.sdc
 
 # Synthesize
 set_thread_count $threads
