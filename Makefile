@@ -4,12 +4,15 @@ BUILD ?= build
 LANES ?= 8
 THREADS ?= 4
 
-# Locate the kit and the flow platform
-# Both fall back to their install folders on the build machine, so that a run
-# from a bare environment finds them.
+# Locate the kit, the flow platform and the sign-off command
+# Each falls back to its install folder on the build machine, so that a run
+# from a bare environment finds it. Set them in the environment or on make's
+# command line where they lie elsewhere. The constraints read SIGNOFF_HOME
+# for the sign-off command's budget helper.
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
-export PDK_ROOT FLOW_HOME
+SIGNOFF_HOME ?= /opt/signoff
+export PDK_ROOT FLOW_HOME SIGNOFF_HOME
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 
@@ -20,6 +23,9 @@ all: place
 include tools/tools.mk
 include flow/stages.mk
 include flow/checks.mk
+-include flow/power.mk
+-include flow/retiming.mk
+-include flow/pictures.mk
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

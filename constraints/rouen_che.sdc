@@ -37,7 +37,13 @@ set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
 
 # Budgets from the mean clock arrival
-source /opt/signoff/sdc.tcl
+# The helper comes with the sign-off command. SIGNOFF_HOME names its install folder, /opt/signoff by default.
+if {[info exists ::env(SIGNOFF_HOME)]} {
+    set signoff_home $::env(SIGNOFF_HOME)
+} else {
+    set signoff_home /opt/signoff
+}
+source [file join $signoff_home sdc.tcl]
 set core_outside [at_mean_arrival clk_core]
 set reg_outside [at_mean_arrival clk_reg]
 
@@ -116,12 +122,24 @@ group_path -name stall_fanout -to [unit_cells u_correlator g_quad*dist_q*]
 # into core flops. The chain constraints apply once those latches exist.
 set lockup_latches [all_registers -level_sensitive -cells]
 set stitched [expr {[llength $lockup_latches] > 0}]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
 
-if {$stitched} {
-    # Scan has no budget of its own, so bound the chain inputs by one core period
-    set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# Tester budget in shift
+# Both clock ports take the tester's shift clock, so clk_core's mean arrival stands for either. scan_en is timed
+# like a chain input, which covers every scan-multiplexer select and clock-gate test enable at the shift period.
+if {$shift} {
+    set_input_delay {*}$core_outside -max 10.0 [concat $scan_inputs [get_ports scan_en]]
+    set_input_delay {*}$core_outside -min 0.0 [concat $scan_inputs [get_ports scan_en]]
+    set_output_delay {*}$core_outside -max 10.0 $scan_outputs
+    set_output_delay {*}$core_outside -min 0.0 $scan_outputs
+}
+
+if {$stitched && !$shift} {
+    # Scan has no functional budget, so bound the chain inputs by one core period
+    set_max_delay $core_period -ignore_clock_latency -from $scan_inputs
     # Bound the chain outputs likewise
-    set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
+    set_max_delay $core_period -ignore_clock_latency -to $scan_outputs
 }
 
 # Scan hand-over between the clocks

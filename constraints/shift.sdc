@@ -3,8 +3,8 @@
 set shift 1
 
 # Scan on
-# The tester holds both test controls high while it shifts.
+# The tester holds scan_mode high for the whole test. scan_en stays free, so that its network is timed against the
+# tester budget at the shift period.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] rouen_che.sdc]

@@ -303,9 +303,48 @@ Modes
 
 In ``func`` the clocks run at their own periods and ``scan_mode`` and
 ``scan_en`` are low. In ``shift`` both clock ports run at 25 MHz from the
-tester and ``scan_mode`` and ``scan_en`` are high. Eight scan chains are
-stitched by location. The ``clk_reg`` flops share one chain with core flops
-behind a lockup latch, and no chain ends on a synchronizer's first stage.
+tester and ``scan_mode`` is high. Eight scan chains are stitched by location.
+The ``clk_reg`` flops share one chain with core flops behind a lockup latch,
+and no chain ends on a synchronizer's first stage.
+
+``scan_en`` is high while the tester shifts and low for each capture cycle,
+so it is timed in ``shift`` like a chain input. It reaches every scan flop's
+multiplexer select and every clock gate's test enable through a buffer tree.
+The tester budget counts from the mean arrival of the shift clock at the
+block's registers, as the functional budgets do:
+
+=================================== ========= =========
+Ports                               max (ns)  min (ns)
+=================================== ========= =========
+``scan_in[7:0]``, ``scan_en`` in    10.0      0.0
+``scan_out[7:0]`` out               10.0      0.0
+=================================== ========= =========
+
+The maximum of 10 ns is a quarter of the 40 ns shift period. It leaves the
+tester's edge placement and the board's wiring, and the rest of the period
+goes to the scan-enable tree and the chain's first and last flops. The
+minimum of 0 ns assumes that the tester changes its inputs no earlier than
+the shift edge reaches the registers, and samples ``scan_out`` before the
+next edge, so the first flop of a chain must hold against data that changes
+with its own clock edge.
+
+Memory test
+~~~~~~~~~~~
+
+The six SRAMs have no test access from the block's ports. Their BIST ports
+are tied off in the wrappers, and scan sees each SRAM as a black box, so the
+ATPG patterns neither write nor read the arrays. The logic in their shadow is
+small, because each SRAM's data out goes straight into a pin-edge register
+and its address, data and enables come from registers. The paths from those
+registers into the SRAM pins are not observed by scan.
+
+The memories can only be tested through the function. At chip test, load the
+midamble, code and control registers, drive a known warm-up of four slots
+through the sample port, and compare the timing correction and the matrix set
+read at the JD port with the reference model's. That run reaches only the
+words that a warm-up uses (a sample bank holds two 208-word windows in its
+512 words), with data patterns set by the channel rather than by a march
+algorithm. A production memory test with a stated fault coverage is open.
 
 Floorplan
 ---------

@@ -57,6 +57,7 @@ reset-check-netlist: $(RESET_NETLIST) tb/reset_known_tb.sv
 	grep -q '^PASS reset' $(RESET_DIR)/netlist.log
 
 # Core clock skew
+SKEW_LIMIT_NS ?= 0.6
 SKEW_STAGE ?= $(call layout_stage,final cts)
 SKEW_DEF ?= $(call stage_def,$(SKEW_STAGE))
 SKEW_SPEF ?= $(call stage_spef,$(SKEW_STAGE))
@@ -65,9 +66,10 @@ SKEW_DIR ?= $(CHECK_DIR)/skew
 skew-check: $(SKEW_DEF) $(SKEW_SPEF) scripts/clock_skew.tcl scripts/timing_design.tcl $(FUNC_SDC) $(SDC_FILES)
 	mkdir -p $(SKEW_DIR)
 	CHECK_DEF=$(SKEW_DEF) CHECK_SDC=$(FUNC_SDC) CHECK_CLOCKS=propagated CHECK_LIMIT_NS=$(SKEW_LIMIT_NS) \
-		$(call spef_env,$(SKEW_SPEF)) $(OPENROAD) -exit -no_splash scripts/clock_skew.tcl 2>&1 | tee $(SKEW_DIR)/skew.log
+		$(call spef_env,$(SKEW_SPEF)) $(pnr_command) scripts/clock_skew.tcl 2>&1 | tee $(SKEW_DIR)/skew.log
 
 # Stall fan-out slack
+STALL_LIMIT_NS ?= 0.0
 STALL_STAGE ?= $(call layout_stage,final cts place)
 STALL_DEF ?= $(call stage_def,$(STALL_STAGE))
 STALL_SPEF ?= $(call stage_spef,$(STALL_STAGE))
@@ -78,7 +80,7 @@ stall-check: $(STALL_DEF) $(STALL_SPEF) scripts/stall_fanout.tcl scripts/timing_
 	mkdir -p $(STALL_DIR)
 	CHECK_DEF=$(STALL_DEF) CHECK_SDC=$(STALL_SDC) CHECK_CLOCKS=$(call stage_clocks,$(STALL_STAGE)) \
 		CHECK_LIMIT_NS=$(STALL_LIMIT_NS) $(call spef_env,$(STALL_SPEF)) \
-		$(OPENROAD) -exit -no_splash scripts/stall_fanout.tcl 2>&1 | tee $(STALL_DIR)/stall.log
+		$(pnr_command) scripts/stall_fanout.tcl 2>&1 | tee $(STALL_DIR)/stall.log
 
 own_checks := scan-check reset-check-rtl reset-check-netlist skew-check stall-check
 $(own_checks): SHELL := /bin/bash
@@ -136,10 +138,28 @@ test-stall-check:
 	@echo "stall check with the core clock at 2 ns, which must fail"
 	@$(call expect_failure,$(short_period_check),$(short_period),the short period,^FAIL stall_fanout slack: [1-4] of 4)
 
-own-checks: scan-check reset-check skew-check stall-check
+own-checks: scan-check reset-check skew-check stall-check chip-layers-check
 
-test-own-checks: test-scan-check test-reset-check test-skew-check test-stall-check
+test-own-checks: test-scan-check test-reset-check test-skew-check test-stall-check test-chip-layers-check
 	@echo "every own check refused its bad input"
 
 .PHONY: scan-check reset-check reset-check-rtl reset-check-netlist skew-check stall-check
 .PHONY: test-scan-check test-reset-check test-skew-check test-stall-check test-own-checks own-checks
+
+# Chip layers left free
+# TopMetal2 belongs to the chip, whose grid and fill give its density over the block.
+CHIP_LAYERS_GDS ?= $(LAYOUT_DIR)/final/rouen_che.gds
+
+chip-layers-check: $(CHIP_LAYERS_GDS) scripts/check_chip_layers.py
+	$(PYTHON_EXE) scripts/check_chip_layers.py --top rouen_che $(CHIP_LAYERS_GDS)
+
+# Refuse the fill script's raw output, which still holds its TopMetal2 fill
+test-chip-layers-check: $(LAYOUT_DIR)/final/rouen_che.gds
+	@echo "chip-layer check on the raw fill output, which must fail"
+	@if $(PYTHON_EXE) scripts/check_chip_layers.py --top rouen_che $(LAYOUT_DIR)/fill/filled.gds \
+			> $(LAYOUT_DIR)/fill/chip_layers_bad.log 2>&1; then \
+		echo "the check passed TopMetal2 fill"; exit 1; fi
+	@grep '^FAIL chip layers' $(LAYOUT_DIR)/fill/chip_layers_bad.log
+	@echo "the check refused the TopMetal2 fill"
+
+.PHONY: chip-layers-check test-chip-layers-check

@@ -85,9 +85,19 @@ LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_st
 	$(foreach master,$(SRAM_MASTERS),$(call sram_view,$(master),lef))
 LAYOUT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach master,$(SRAM_MASTERS),$(call sram_view,$(master),gds))
 
-$(LAYOUT_DIR)/final/rouen_che.gds: $(LAYOUT_DIR)/final/rouen_che.def scripts/merge_gds.py
+$(LAYOUT_DIR)/final/rouen_che_unfilled.gds: $(LAYOUT_DIR)/final/rouen_che.def scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $< --top rouen_che --map $(PLATFORM_DIR)/sg13g2.map \
 		$(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(LAYOUT_GDS)) --out $@
+
+# Fill the block's own layers
+# The fill is floating and goes into the GDS alone. Extraction reads the
+# database, so the parasitics leave it out.
+$(LAYOUT_DIR)/final/rouen_che.gds: SHELL := /bin/bash
+$(LAYOUT_DIR)/final/rouen_che.gds: .SHELLFLAGS := -o pipefail -c
+$(LAYOUT_DIR)/final/rouen_che.gds: $(LAYOUT_DIR)/final/rouen_che_unfilled.gds scripts/fill_gds.py
+	mkdir -p $(LAYOUT_DIR)/fill
+	$(PYTHON_EXE) scripts/fill_gds.py --gds $< --top rouen_che --kit $(PDK_ROOT)/ihp-sg13g2 \
+		--work $(LAYOUT_DIR)/fill --out $@ 2>&1 | tee $(LAYOUT_DIR)/fill/fill.log
 
 # Draw the routed layout
 $(LAYOUT_DIR)/final/rouen_che.png: $(LAYOUT_DIR)/final/rouen_che.def scripts/layout_picture.tcl
@@ -105,21 +115,26 @@ doc-pictures: $(LAYOUT_DIR)/place/rouen_che.odb $(LAYOUT_DIR)/final/rouen_che.de
 
 # Hand-off views
 HANDOFF_DIR ?= $(LAYOUT_DIR)/handoff
-handoff_views := $(addprefix $(HANDOFF_DIR)/rouen_che,.gds .v .lef .sdc _slow.lib _fast.lib _slow.spef _fast.spef)
+handoff_models := $(addprefix $(HANDOFF_DIR)/rouen_che,.lef _func.sdc _shift.sdc _slow.lib _fast.lib)
+handoff_views := $(handoff_models) $(addprefix $(HANDOFF_DIR)/rouen_che,.gds .v _slow.spef _fast.spef)
 handoff_env = $(layout_env) HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
 
-$(HANDOFF_DIR)/rouen_che.lef $(HANDOFF_DIR)/rouen_che.sdc $(HANDOFF_DIR)/rouen_che_slow.lib \
-		$(HANDOFF_DIR)/rouen_che_fast.lib: SHELL := /bin/bash
-$(HANDOFF_DIR)/rouen_che.lef $(HANDOFF_DIR)/rouen_che.sdc $(HANDOFF_DIR)/rouen_che_slow.lib \
-		$(HANDOFF_DIR)/rouen_che_fast.lib: .SHELLFLAGS := -o pipefail -c
+$(handoff_models): SHELL := /bin/bash
+$(handoff_models): .SHELLFLAGS := -o pipefail -c
 
-$(HANDOFF_DIR)/rouen_che.lef $(HANDOFF_DIR)/rouen_che.sdc &: $(LAYOUT_DIR)/final/rouen_che_slow.spef flow/handoff.tcl \
-		$(FUNC_SDC) $(SDC_FILES)
+# Write each mode's constraints in a session of its own
+$(HANDOFF_DIR)/rouen_che.lef $(HANDOFF_DIR)/rouen_che_func.sdc &: $(LAYOUT_DIR)/final/rouen_che_slow.spef \
+		flow/handoff.tcl $(SDC_FILES)
 	mkdir -p $(@D)
-	$(handoff_env) $(pnr_command) flow/handoff.tcl 2>&1 | tee $(@D)/handoff.log
+	$(handoff_env) HANDOFF_MODE=func $(pnr_command) flow/handoff.tcl 2>&1 | tee $(@D)/handoff_func.log
+
+$(HANDOFF_DIR)/rouen_che_shift.sdc: $(LAYOUT_DIR)/final/rouen_che_slow.spef flow/handoff.tcl $(SDC_FILES)
+	mkdir -p $(@D)
+	$(handoff_env) HANDOFF_MODE=shift $(pnr_command) flow/handoff.tcl 2>&1 | tee $(@D)/handoff_shift.log
 
 # Write each corner's view in a session of its own
-$(HANDOFF_DIR)/rouen_che_%.lib: $(HANDOFF_DIR)/rouen_che.sdc $(LAYOUT_DIR)/final/rouen_che_%.spef flow/timing_model.tcl
+$(HANDOFF_DIR)/rouen_che_%.lib: $(HANDOFF_DIR)/rouen_che_func.sdc $(LAYOUT_DIR)/final/rouen_che_%.spef \
+		flow/timing_model.tcl
 	$(handoff_env) CORNER=$* $(pnr_command) flow/timing_model.tcl 2>&1 | tee $(@D)/timing_model_$*.log
 
 $(HANDOFF_DIR)/rouen_che_%.spef: $(LAYOUT_DIR)/final/rouen_che_%.spef
@@ -133,7 +148,7 @@ $(HANDOFF_DIR)/rouen_che.gds $(HANDOFF_DIR)/rouen_che.v: $(HANDOFF_DIR)/%: $(LAY
 # Sign off the layout
 # The configuration reads the netlist, DEF and GDS of the default build folder. The own checks run in a second make
 # call, so that they pick the final layout, and run even when the sign-off fails.
-signoff: $(LAYOUT_DIR)/final/rouen_che.gds $(LAYOUT_DIR)/final/timing_summary.rpt
+signoff: $(LAYOUT_DIR)/final/rouen_che.gds $(LAYOUT_DIR)/final/timing_summary.rpt $(handoff_models)
 	status=0; \
 	signoff run signoff/rouen_che.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \

@@ -11,7 +11,7 @@ foreach lib [set ${corner}_libs] {
     read_liberty $lib
 }
 set dir $::env(HANDOFF_DIR)
-read_constraints $dir/$design.sdc
+read_constraints $dir/${design}_func.sdc
 read_spef $flow_dir/final/${design}_$corner.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $dir/${design}_$corner.lib

@@ -7,6 +7,10 @@ synth = "build/flow/synth/rouen_che.v"
 def = "build/flow/final/rouen_che.def"
 gds = "build/flow/final/rouen_che.gds"
 
+# The GDS carries the block's fill, so the kit's density rules run too.
+[decks]
+density = true
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -71,3 +75,47 @@ scheme = "qualified"
 from = ["u_reg_cdc.core_rdata"]
 to = ["u_reg_cdc.rdata_q"]
 reason = "held stable while the acknowledge is up; the register side loads it only after its synchronized acknowledge"
+
+# Own checks' bad inputs
+# The commands name the final layout's files and hold its databases old, so
+# that make runs the check on the copied files and rebuilds nothing.
+[[fault]]
+name = "scan_output_cut"
+build = "sed -i -f tests/cases/scan_output_cut.sed build/flow/final/rouen_che.v"
+command = "make scan-check SCAN_NETLIST=build/flow/final/rouen_che.v -o build/flow/final/rouen_che.odb"
+says = "reaches nothing"
+needs = ["build/flow/final/rouen_che.v"]
+
+[[fault]]
+name = "scan_lockup_reset"
+build = "sed -i -f tests/cases/scan_lockup_reset.sed build/flow/final/rouen_che.v"
+command = "make scan-check SCAN_NETLIST=build/flow/final/rouen_che.v -o build/flow/final/rouen_che.odb"
+says = "FAIL scan shift"
+needs = ["build/flow/final/rouen_che.v"]
+
+[[fault]]
+name = "reset_removed"
+patch = "tests/cases/reset_removed.patch"
+command = "make reset-check-rtl"
+says = "FAIL reset"
+
+[[fault]]
+name = "short_period"
+patch = "tests/faults/short_period.patch"
+command = "make stall-check STALL_STAGE=final -o build/flow/final/rouen_che.odb -o build/flow/final/timing_summary.rpt"
+says = "FAIL stall_fanout slack"
+needs = ["build/flow/final/rouen_che.def", "build/flow/final/rouen_che_slow.spef", "build/flow/final/rouen_che_fast.spef"]
+
+[[fault]]
+name = "skew_limit"
+patch = "tests/faults/skew_limit.patch"
+command = "make skew-check SKEW_STAGE=final -o build/flow/final/rouen_che.odb -o build/flow/final/timing_summary.rpt"
+says = "FAIL clock skew"
+needs = ["build/flow/final/rouen_che.def", "build/flow/final/rouen_che_slow.spef", "build/flow/final/rouen_che_fast.spef"]
+
+[[fault]]
+name = "macro_flipped"
+build = "cp tests/cases/macro_flipped.def build/flow/place/rouen_che.def"
+command = "python3 scripts/check_floorplan.py --only macros build/flow/place/rouen_che.def"
+says = "FAIL macros"
+needs = ["build/flow/place/rouen_che.def"]

@@ -1,0 +1,171 @@
+"""Rouen-CHE metal fill"""
+
+import argparse
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+import klayout.db as db
+
+# Layers the block owns, as drawn and as fill
+# TopMetal2 belongs to the chip, so its fill is dropped.
+FILL_LAYERS = {
+    "Metal1": (8, 22),
+    "Metal2": (10, 22),
+    "Metal3": (30, 22),
+    "Metal4": (50, 22),
+    "Metal5": (67, 22),
+    "TopMetal1": (126, 22),
+}
+CHIP_FILL_LAYERS = {"TopMetal2": (134, 22)}
+EDGE_SEAL = (39, 0)
+TRANS = (26, 0)
+
+# Second pass on Metal1 to Metal5
+# The kit's script spaces its squares by 1.5 to 2 um and leaves these layers
+# near 25% on this block, against the kit's global minimum of 35%. The second
+# pass fills what is left with squares at the rules' own minimum of 0.42 um
+# (MnFil.b, MnFil.c), large ones first. Fill keeps 1 um from TRANS (MnFil.d).
+DENSE_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+DENSE_SQUARES_UM = [(2.0, None), (1.0, None), (1.0, 0.5)]
+FILL_SPACE_UM = 0.42
+TRANS_SPACE_UM = 1.0
+EDGE_UM = 0.5
+
+
+def fill_tool(kit_root):
+    """The kit's fill script and the environment it needs."""
+    klayout_root = kit_root / "libs.tech" / "klayout"
+    script = klayout_root / "tech" / "scripts" / "filler.py"
+    if not script.is_file():
+        sys.exit(f"fill: no fill script at {script}")
+    environment = dict(os.environ, PDK=kit_root.name, PDK_ROOT=str(kit_root.parent), KLAYOUT_PATH=str(klayout_root))
+    return script, environment
+
+
+def dense_fill(layout, top, name, kit_fill, inner):
+    """Fill the room that the kit's fill left on one metal layer: a region of squares."""
+    number, datatype = FILL_LAYERS[name]
+    dbu = layout.dbu
+    half_space = int(round(FILL_SPACE_UM / 2 / dbu))
+
+    # Keep clear of drawn metal, pins, the kit's fill and TRANS
+    blocked = db.Region()
+    for kind in (0, 2, 23, 24):
+        index = layout.find_layer(number, kind)
+        if index is not None:
+            blocked += db.Region(top.begin_shapes_rec(index))
+    blocked.merge()
+    keep = blocked.sized(half_space) + kit_fill.sized(half_space)
+    trans = layout.find_layer(*TRANS)
+    if trans is not None:
+        keep += db.Region(top.begin_shapes_rec(trans)).sized(int(round(TRANS_SPACE_UM / dbu)) - half_space)
+    room = inner - keep
+
+    # Place squares on a pitch of side plus space, large ones first
+    # Each square sits in the middle of its footprint, so two footprints that
+    # touch keep the minimum space between their squares.
+    scratch = db.Layout()
+    scratch.dbu = dbu
+    holder = scratch.create_cell("holder")
+    target = scratch.layer(number, datatype)
+    for step, (side_um, shift) in enumerate(DENSE_SQUARES_UM):
+        side = int(round(side_um / dbu))
+        pitch = side + 2 * half_space
+        square = scratch.create_cell(f"square_{step}")
+        square.shapes(target).insert(db.Box(half_space, half_space, half_space + side, half_space + side))
+        origin = None if shift is None else db.Point(int(pitch * shift), int(pitch * shift))
+        left = db.Region()
+        holder.fill_region(room, square.cell_index(), db.Box(0, 0, pitch, pitch), origin, left, db.Vector(), None)
+        room = left
+    holder.flatten(True)
+    return db.Region(holder.shapes(target))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Fill the block's metal layers with the kit's fill script.")
+    parser.add_argument("--gds", required=True, help="routed GDS")
+    parser.add_argument("--top", required=True, help="name of the design")
+    parser.add_argument("--kit", required=True, help="the kit's folder, PDK_ROOT/ihp-sg13g2")
+    parser.add_argument("--work", required=True, help="folder for the fill run")
+    parser.add_argument("--out", required=True, help="filled GDS to write")
+    args = parser.parse_args()
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+
+    # Read the routed layout
+    print(f"fill: reading {args.gds}")
+    layout = db.Layout()
+    layout.read(args.gds)
+    top = layout.cell(args.top)
+    if top is None:
+        sys.exit(f"fill: {args.gds} has no cell {args.top}")
+    die = top.bbox()
+    print(f"fill: die {die.width() * layout.dbu:.2f} x {die.height() * layout.dbu:.2f} um")
+
+    # Ring the die for the fill script
+    # The kit's script fills only the hole of an edge seal. A ring whose hole is the die less a margin keeps the
+    # fill clear of whatever abuts the block. The ring goes into a scratch copy and never into the block.
+    scratch = work / "ring.gds"
+    edge = int(round(EDGE_UM / layout.dbu))
+    inner = db.Region(die.enlarged(-edge, -edge))
+    ring = db.Region(die.enlarged(2 * edge, 2 * edge)) - inner
+    ring_layer = layout.layer(*EDGE_SEAL)
+    top.shapes(ring_layer).insert(ring)
+    layout.write(str(scratch))
+    top.shapes(ring_layer).clear()
+
+    # Run the kit's fill script
+    # Activ and GatPoly are left out, because the cells and the SRAMs already carry the front-end layers and the
+    # script's front-end step takes far longer than the metal steps.
+    script, environment = fill_tool(Path(args.kit))
+    filled = work / "filled.gds"
+    filled.unlink(missing_ok=True)
+    command = ["klayout", "-n", "sg13g2", "-zz", "-r", str(script), "-rd", f"output_file={filled}",
+               "-rd", "no_activ", str(scratch)]
+    print("fill: " + " ".join(command))
+    with open(work / "filler.log", "w") as log:
+        status = subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT).returncode
+    if status != 0 or not filled.is_file():
+        sys.exit(f"fill: the kit's fill script failed with status {status}; see {work / 'filler.log'}")
+
+    # Collect the fill shapes
+    result = db.Layout()
+    result.read(str(filled))
+    result_top = result.cell(args.top)
+    if result_top is None:
+        sys.exit(f"fill: {filled} has no cell {args.top}")
+    if abs(result.dbu - layout.dbu) > 1e-12:
+        sys.exit(f"fill: {filled} has a database unit of {result.dbu}, not {layout.dbu}")
+    shapes = {}
+    for name, (number, datatype) in {**FILL_LAYERS, **CHIP_FILL_LAYERS}.items():
+        index = result.find_layer(number, datatype)
+        region = db.Region() if index is None else db.Region(result_top.begin_shapes_rec(index))
+        shapes[name] = region
+        print(f"fill: {name} {region.count()} shapes")
+    if all(shapes[name].is_empty() for name in FILL_LAYERS):
+        sys.exit("fill: the kit's fill script added no fill")
+    outside = sum((region - inner).count() for region in shapes.values())
+    if outside:
+        sys.exit(f"fill: {outside} fill shapes lie outside the die's inner margin")
+
+    # Add the kit's fill to the block's top cell as plain shapes
+    for name, (number, datatype) in FILL_LAYERS.items():
+        top.shapes(layout.layer(number, datatype)).insert(shapes[name])
+    print(f"fill: dropped {shapes['TopMetal2'].count()} TopMetal2 shapes, which belong to the chip")
+
+    # Fill the rest of Metal1 to Metal5 densely
+    die_area = die.area()
+    for name in DENSE_LAYERS:
+        dense = dense_fill(layout, top, name, shapes[name], inner)
+        top.shapes(layout.layer(*FILL_LAYERS[name])).insert(dense)
+        print(f"fill: {name} kit fill {shapes[name].area() / die_area:6.1%} of the die, "
+              f"second pass {dense.count()} squares, {dense.area() / die_area:6.1%}", flush=True)
+
+    layout.write(args.out)
+    print(f"fill: wrote {args.out}")
+
+
+if __name__ == "__main__":
+    main()
