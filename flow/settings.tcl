@@ -98,6 +98,11 @@ set scan_out_buffer sg13g2_buf_1
 set buffer_cells sg13g2_buf_*
 set signal_layers Metal2-Metal5
 set place_density 0.60
+# Every tie load keeps a tie cell of its own. Shared cells would save at
+# most the 2,123 ties of run 06, 15,400 um2 or 1.7% of the cell area, and
+# would turn each tie into a routed net across a row's neighbours. One cell
+# beside each pin needs no routing and keeps every tied gate one short wire
+# from its cell's supply.
 set tie_ports {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
 
 # Corners
@@ -111,8 +116,9 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Clock tree
 # The tree may spend half of the core skew budget of 0.6 ns, leaving the
-# rest to routing and extraction. Hold repair keeps 0.1 ns in hand, which
-# the SRAM data inputs need at the fast corner.
+# rest to routing and extraction. Hold repair keeps 0.12 ns in hand, and
+# the layout constraints add 0.1 ns more at the SRAM clock pins, whose data
+# inputs lose most hold to extraction at the fast corner.
 set engine_gate u_engine_gate.u_cell
 set engine_gate_distance 12.0
 set clock_cluster_size 8
