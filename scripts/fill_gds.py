@@ -1,6 +1,7 @@
 """Rouen-CHE metal fill"""
 
 import argparse
+import multiprocessing
 import os
 import subprocess
 import sys
@@ -25,10 +26,20 @@ TRANS = (26, 0)
 # Second pass on Metal1 to Metal5
 # The kit's script spaces its squares by 1.5 to 2 um and leaves these layers
 # near 25% on this block, against the kit's global minimum of 35%. The second
-# pass fills what is left with squares at the rules' own minimum of 0.42 um
-# (MnFil.b, MnFil.c), large ones first. Fill keeps 1 um from TRANS (MnFil.d).
+# pass fills what is left with shapes at the rules' own minimum width and space
+# (MnFil.a1, MnFil.b, MnFil.c): large squares first, then bars along the narrow
+# gaps, then small squares on shifted grids. Fill keeps 1 um from TRANS
+# (MnFil.d).
 DENSE_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
-DENSE_SQUARES_UM = [(2.0, None), (1.0, None), (1.0, 0.5)]
+DENSE_SHAPES_UM = [
+    (2.0, 2.0, None),
+    (1.0, 3.0, None),
+    (3.0, 1.0, None),
+    (1.0, 1.0, None),
+    (1.0, 1.0, (0.5, 0.5)),
+    (1.0, 1.0, (0.5, 0.0)),
+    (1.0, 1.0, (0.0, 0.5)),
+]
 FILL_SPACE_UM = 0.42
 TRANS_SPACE_UM = 1.0
 EDGE_UM = 0.5
@@ -63,24 +74,44 @@ def dense_fill(layout, top, name, kit_fill, inner):
         keep += db.Region(top.begin_shapes_rec(trans)).sized(int(round(TRANS_SPACE_UM / dbu)) - half_space)
     room = inner - keep
 
-    # Place squares on a pitch of side plus space, large ones first
-    # Each square sits in the middle of its footprint, so two footprints that
-    # touch keep the minimum space between their squares.
+    # Place shapes on a pitch of size plus space
+    # Each shape sits in the middle of its footprint, so two footprints that
+    # touch keep the minimum space between their shapes.
     scratch = db.Layout()
     scratch.dbu = dbu
     holder = scratch.create_cell("holder")
     target = scratch.layer(number, datatype)
-    for step, (side_um, shift) in enumerate(DENSE_SQUARES_UM):
-        side = int(round(side_um / dbu))
-        pitch = side + 2 * half_space
-        square = scratch.create_cell(f"square_{step}")
-        square.shapes(target).insert(db.Box(half_space, half_space, half_space + side, half_space + side))
-        origin = None if shift is None else db.Point(int(pitch * shift), int(pitch * shift))
+    for step, (width_um, height_um, shift) in enumerate(DENSE_SHAPES_UM):
+        width = int(round(width_um / dbu))
+        height = int(round(height_um / dbu))
+        pitch_x = width + 2 * half_space
+        pitch_y = height + 2 * half_space
+        shape = scratch.create_cell(f"fill_{step}")
+        shape.shapes(target).insert(db.Box(half_space, half_space, half_space + width, half_space + height))
+        origin = None if shift is None else db.Point(int(pitch_x * shift[0]), int(pitch_y * shift[1]))
         left = db.Region()
-        holder.fill_region(room, square.cell_index(), db.Box(0, 0, pitch, pitch), origin, left, db.Vector(), None)
+        holder.fill_region(room, shape.cell_index(), db.Box(0, 0, pitch_x, pitch_y), origin, left, db.Vector(), None)
         room = left
     holder.flatten(True)
     return db.Region(holder.shapes(target))
+
+
+def dense_fill_file(job):
+    """Fill one layer in a worker process and write its squares to a GDS file of their own."""
+    gds, top_name, name, kit_gds, inner_box, path = job
+    layout = db.Layout()
+    layout.read(gds)
+    top = layout.cell(top_name)
+    kit = db.Layout()
+    kit.read(kit_gds)
+    index = kit.find_layer(*FILL_LAYERS[name])
+    kit_fill = db.Region() if index is None else db.Region(kit.cell(top_name).begin_shapes_rec(index))
+    dense = dense_fill(layout, top, name, kit_fill, db.Region(db.Box(*inner_box)))
+    result = db.Layout()
+    result.dbu = layout.dbu
+    result.create_cell(top_name).shapes(result.layer(*FILL_LAYERS[name])).insert(dense)
+    result.write(path)
+    return name, path
 
 
 def main():
@@ -155,13 +186,19 @@ def main():
         top.shapes(layout.layer(number, datatype)).insert(shapes[name])
     print(f"fill: dropped {shapes['TopMetal2'].count()} TopMetal2 shapes, which belong to the chip")
 
-    # Fill the rest of Metal1 to Metal5 densely
+    # Fill the rest of Metal1 to Metal5 densely, a layer to each worker
     die_area = die.area()
-    for name in DENSE_LAYERS:
-        dense = dense_fill(layout, top, name, shapes[name], inner)
-        top.shapes(layout.layer(*FILL_LAYERS[name])).insert(dense)
-        print(f"fill: {name} kit fill {shapes[name].area() / die_area:6.1%} of the die, "
-              f"second pass {dense.count()} squares, {dense.area() / die_area:6.1%}", flush=True)
+    inner_box = die.enlarged(-edge, -edge)
+    corners = (inner_box.left, inner_box.bottom, inner_box.right, inner_box.top)
+    jobs = [(args.gds, args.top, name, str(filled), corners, str(work / f"dense_{name}.gds")) for name in DENSE_LAYERS]
+    with multiprocessing.get_context("fork").Pool(len(jobs)) as pool:
+        for name, path in pool.imap(dense_fill_file, jobs):
+            part = db.Layout()
+            part.read(path)
+            dense = db.Region(part.cell(args.top).shapes(part.find_layer(*FILL_LAYERS[name])))
+            top.shapes(layout.layer(*FILL_LAYERS[name])).insert(dense)
+            print(f"fill: {name} kit fill {shapes[name].area() / die_area:6.1%} of the die, "
+                  f"second pass {dense.count()} squares, {dense.area() / die_area:6.1%}", flush=True)
 
     layout.write(args.out)
     print(f"fill: wrote {args.out}")
