@@ -73,10 +73,13 @@ if {!$shift} {
     set_output_delay {*}$reg_outside -min 0.0 $reg_outputs
 } else {
     # Functional ports in shift
-    # The specification budgets these ports in function only, and the tester holds them still while it shifts.
-    # Bound their paths by one shift period.
-    set_max_delay $core_period -ignore_clock_latency -from [concat $sample_inputs $strobe_input $jd_inputs $reg_inputs]
-    # Bound the functional outputs likewise
+    # The tester drives every input from its shift clock, and scan_en low lets the functional inputs into the flops
+    # for a capture cycle. They take the tester budget of the scan inputs, each against the clock of its flops.
+    set_input_delay {*}$core_outside -max 10.0 [concat $sample_inputs $strobe_input $jd_inputs]
+    set_input_delay {*}$core_outside -min 0.0 [concat $sample_inputs $strobe_input $jd_inputs]
+    set_input_delay {*}$reg_outside -max 10.0 $reg_inputs
+    set_input_delay {*}$reg_outside -min 0.0 $reg_inputs
+    # The tester reads no functional output, so bound their paths by one shift period
     set_max_delay $core_period -ignore_clock_latency -to [concat $jd_outputs $tc_outputs $reg_outputs]
 }
 

@@ -313,12 +313,13 @@ multiplexer select and every clock gate's test enable through a buffer tree.
 The tester budget counts from the mean arrival of the shift clock at the
 block's registers, as the functional budgets do:
 
-=================================== ========= =========
-Ports                               max (ns)  min (ns)
-=================================== ========= =========
-``scan_in[7:0]``, ``scan_en`` in    10.0      0.0
-``scan_out[7:0]`` out               10.0      0.0
-=================================== ========= =========
+=========================================== ========= =========
+Ports                                       max (ns)  min (ns)
+=========================================== ========= =========
+``scan_in[7:0]``, ``scan_en`` in            10.0      0.0
+functional inputs, for capture cycles       10.0      0.0
+``scan_out[7:0]`` out                       10.0      0.0
+=========================================== ========= =========
 
 The maximum of 10 ns is a quarter of the 40 ns shift period. It leaves the
 tester's edge placement and the board's wiring, and the rest of the period
@@ -326,7 +327,9 @@ goes to the scan-enable tree and the chain's first and last flops. The
 minimum of 0 ns assumes that the tester changes its inputs no earlier than
 the shift edge reaches the registers, and samples ``scan_out`` before the
 next edge, so the first flop of a chain must hold against data that changes
-with its own clock edge.
+with its own clock edge. The tester drives the functional inputs from the same
+clock, and reads no functional output, whose paths are bounded by one shift
+period.
 
 Memory test
 ~~~~~~~~~~~

@@ -19,6 +19,18 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Tester budget in shift, from the specification's scan section. The tester
+# drives every input from its shift clock and reads only the chain outputs.
+[[timing.port]]
+name = ["scan_*", "smp_*", "slot_strobe", "jd_addr*", "jd_valid", "jd_matrix_done", "reg_req", "reg_write", "reg_addr*", "reg_wdata*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -53,6 +65,14 @@ from = ["rst_reg_n"]
 to = ["u_reg_reset_sync.stage1_q", "u_reg_reset_sync.stage2_q"]
 modes = ["func"]
 reason = "asynchronous register-port reset, released through its two-flop synchronizer"
+
+# In shift, scan_mode bypasses both synchronizers, and the tester holds the
+# resets high for the whole test.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "test mode: scan_mode bypasses the reset synchronizers, and the tester holds both resets inactive while it shifts and captures"
 
 # Register-port crossing
 [[crossing]]
