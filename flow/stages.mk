@@ -74,6 +74,11 @@ $(LAYOUT_DIR)/final/timing_summary.rpt: $(LAYOUT_DIR)/final/rouen_che.odb flow/e
 	$(layout_env) $(pnr_command) flow/extract.tcl 2>&1 | tee $(@D)/extract.log
 %/final/rouen_che_slow.spef %/final/rouen_che_fast.spef: %/final/timing_summary.rpt ;
 
+# Keep every file that a stage writes
+# Files that only a pattern rule names would count as intermediate, and make
+# would delete them after a call that needed them, the fast SPEF among them.
+.SECONDARY:
+
 # Stream the layout with the cells' layouts
 # Each SRAM's views are the flow platform's where it has them, else the
 # kit's, as flow/settings.tcl picks its LEF.
