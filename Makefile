@@ -23,9 +23,9 @@ all: place
 include tools/tools.mk
 include flow/stages.mk
 include flow/checks.mk
--include flow/power.mk
--include flow/retiming.mk
--include flow/pictures.mk
+include flow/power.mk
+include flow/retiming.mk
+include flow/pictures.mk
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

@@ -110,3 +110,82 @@ consecutive, other bank, first and last cycle of a pass), the code ring's
 alignment, 16-bit exactness of the correlation, the SRAM read path with a
 pin-edge register, hold at the SRAMs' fast corner, the north row's fit, the
 south pin field, the west pins, the port budgets and the 0.6 ns skew budget.
+
+Implementation review
+---------------------
+
+The signed-off layout of run 06 was reviewed as a block that a chip team
+receives. Each row gives what the review found, the fix, and the run or test
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - Both modes held ``scan_en`` by case analysis, so the scan-enable
+       network (8,311 multiplexer selects and clock-gate test enables) had no
+       setup or hold check, and ``scan_in`` and ``scan_out`` had only a
+       maximum delay. A slow scan-enable tree or a first scan flop racing the
+       tester's data would have passed.
+     - serious
+     - Shift mode leaves ``scan_en`` free and gives ``scan_in``, ``scan_en``
+       and ``scan_out`` the tester budget of the specification (10 ns
+       maximum, 0 ns minimum). The layout constraints use the same minimum,
+       so layout repairs hold on those paths.
+     - run 07, sign-off slack in shift and ``scripts/scan_enable.tcl``
+   * - RV-2
+     - The block owns Metal1 to Metal5 and TopMetal1 but carried no fill, and
+       the kit's density rules had never run on it.
+     - serious
+     - The kit's fill script fills the metal layers and TopMetal1, and a
+       second pass fills the room it leaves on Metal1 to Metal5. Sign-off
+       runs the density rules. TopMetal2 is left to the chip.
+     - run 07, sign-off ``drc`` with density; ``make chip-layers-check``
+   * - RV-3
+     - 47,017 placed instances against 38,396 synthesized cells and a plan of
+       about 32,000, with no account of where the difference comes from.
+     - minor
+     - The placed instances are counted by kind, one tie cell per tied pin is
+       kept with its reason beside the setting, and the planned size is
+       corrected to the measured figure.
+     - ``make cell-kinds`` on run 07
+   * - RV-4
+     - The committed pictures showed macros and wires but not where each unit
+       sits, so the empty south-west quarter and the crowded northern band
+       could not be judged.
+     - minor
+     - Pictures of the cells by unit, of global-route congestion and of the
+       clock tree, with each unit's area and bounding box.
+     - ``make floorplan-pictures`` on run 07
+   * - RV-5
+     - The SRAMs' BIST ports are tied off and scan sees each SRAM as a black
+       box, so nothing tests the memories or their shadow logic.
+     - serious
+     - The specification and the integration notes state the functional test
+       that the ports allow, and list a production memory test as open.
+     - open
+   * - RV-6
+     - The constraints and the synthesis script reached the sign-off SDC
+       helper through an absolute path.
+     - minor
+     - They read ``SIGNOFF_HOME``, which the Makefile sets with a documented
+       default, as it does ``PDK_ROOT`` and ``FLOW_HOME``.
+     - every synthesis and sign-off run
+   * - RV-7
+     - The skew and ``stall_fanout`` checks ran in OpenROAD rather than in
+       the layout tool.
+     - minor
+     - Both run in the layout tool, with the same figures as before on run 06.
+     - ``make own-checks``
+   * - RV-8
+     - The layout settings said that hold repair keeps 0.1 ns in hand, where
+       the setting is 0.12 ns.
+     - minor
+     - The comment gives both margins as set.
+     - --

@@ -2,54 +2,241 @@ Rouen-CHE integration notes
 ===========================
 
 `rouen_che` is delivered as one flat hard macro. This document tells you what
-the chip needs to place, power, clock and time it. The ports and their
-behaviour are in the interface document (Rouen-CHE interface).
+the chip needs to place, power, clock, test and time it. The ports and their
+behaviour are in the interface document (Rouen-CHE interface). The figures
+below come from run 07, the layout built and signed off on commit 410cdf7.
 
 Views
 -----
 
 ``make handoff`` writes the views into ``build/flow/handoff/``:
 
-============================== ==============================================
-View                           Use
-============================== ==============================================
-``rouen_che.gds``              layout, merged with the kit's cells and SRAMs
-``rouen_che.lef``              abstract for placement and routing at the chip
-``rouen_che_slow.lib``         timing at 1.08 V, 125 C, each written alone
-``rouen_che_fast.lib``         timing at 1.32 V, -40 C
-``rouen_che.v``                final netlist, scan stitched
-``rouen_che_slow.spef`` etc.   extracted parasitics per corner
-``rouen_che.sdc``              the functional constraints of the block
-============================== ==============================================
+============================================= =================================
+View                                          Contents
+============================================= =================================
+``rouen_che.lef``                             abstract, Metal1 to TopMetal1
+                                              blocked over the die
+``rouen_che_slow.lib``                        timing at 1.08 V and 125 C
+``rouen_che_fast.lib``                        timing at 1.32 V and -40 C (the
+                                              SRAMs' views at -55 C)
+``rouen_che_func.sdc``                        hand-off constraints, function
+``rouen_che_shift.sdc``                       hand-off constraints, scan shift
+``rouen_che.gds``                             layout with the block's fill
+``rouen_che.v``                               final netlist, scan stitched, no
+                                              fill cells
+``rouen_che_slow.spef``, ``_fast.spef``       extracted parasitics per corner
+============================================= =================================
 
-The timing views are written from constraints without the port drivers, one
-corner per run, so the fast view carries the fast corner's clock-to-output.
+Each Liberty view is written in a session of its own, so the fast view carries
+the fast corner's clock-to-output and no hold miss at the chip is hidden. Both
+are written from the functional constraints without ``set_driving_cell``,
+because the chip's own netlist stands for the block's outside. The two SDC
+files are written flat and source nothing. They keep the 20 fF output loads.
 
-Placement and routing
----------------------
+The LEF, both Liberty views and both SDC files are also committed in
+``handoff/`` at the top of the repository, and every sign-off run confirms that
+they equal the ones just built. The netlist, the GDS and the SPEF are not
+committed. The release notes give the GDS checksum.
 
-The outline is a rectangle of 1.5:1 with the long side south. The sample bus
-and the JD port leave the south edge between the two sample banks in the
-receive spine's order, and every other port leaves the west edge. Signals use
-Metal1 to Metal5 and the block's supply grid ends on TopMetal1, whose
-north-south straps are the supply pins ``VDD`` and ``VSS``. TopMetal2 is free
-for the chip's grid, which joins the block's TopMetal1 straps.
+Pins
+----
 
-The block's own static IR drop is measured with the supply fed at its
-TopMetal1 pins. In a hierarchy the drop of the chip's grid adds to it, so the
-chip must keep its own share such that the sum stays within 3% per rail.
+In run 07 the die is 2,206.56 x 1,470.42 um, with the long side south, and
+signals use Metal2 to Metal5 inside it. The south pins sit between the two
+sample banks in the receive spine's order. They are 145 pins on Metal2,
+0.3 x 1.0 um at the die edge, on a pitch of 3.84 um, with centres from
+x = 826.56 um to x = 1,379.52 um:
 
-Clocks, resets and test
------------------------
+=========================================== ======= ====================
+Group, west to east                         Pins    First centre (um)
+=========================================== ======= ====================
+``smp_valid``                               1       826.56
+``smp_data[63]`` to ``smp_data[0]``         64      830.40
+``jd_matrix_ready``, ``jd_matrix_done``     2       1,076.16
+``jd_valid``, ``jd_ready``                  2       1,083.84
+``jd_addr[10]`` to ``jd_addr[0]``           11      1,091.52
+``jd_rvalid``                               1       1,133.76
+``jd_rdata[63]`` to ``jd_rdata[0]``         64      1,137.60
+=========================================== ======= ====================
 
-Drive ``clk_core`` at 122.88 MHz and ``clk_reg`` at 26 MHz from the TCXO. The
-two are asynchronous. Each reset may be asserted at any time and must stay low
-for at least 160 ns. In function, hold ``scan_en`` and ``scan_mode`` low. For
-scan shift, drive both clock ports at 25 MHz from one tester clock with
-``scan_mode`` and ``scan_en`` high, and shift the eight chains from
-``scan_in[7:0]`` to ``scan_out[7:0]``.
+Every other port leaves the west edge on Metal3, with pins of 1.0 x 0.3 um.
+In run 07 they are 123 pins on a pitch of 5.04 um, from y = 1,249.08 um for
+``reg_req`` down to y = 634.20 um for ``scan_out[0]``, with ``clk_core`` at
+y = 735.00 um near the middle of the edge. Buses run from the most significant
+bit down:
 
-The port budgets (inputs 3.7 ns for samples, 4.0 ns for the strobe, 3.3 ns
-for the JD port, outputs 3.3 ns for the JD port and 4.0 ns for the timing
-correction, 15.4 ns each way on the register port) count from the mean clock
-arrival at the block's registers. The timing views give that insertion delay.
+============= =========================================================
+Group         Ports, north to south
+============= =========================================================
+register      ``reg_req``, ``reg_write``, ``reg_addr[15:0]``,
+              ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``
+strobe        ``slot_strobe``
+timing        ``tc_value[15:0]``, ``tc_valid``
+clocks        ``clk_reg``, ``clk_core``, ``rst_core_n``, ``rst_reg_n``
+scan          ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+============= =========================================================
+
+Power
+-----
+
+The block's grid ends on TopMetal1, whose north-south straps are the supply
+pins ``VDD`` and ``VSS``. In run 07 each net has 29 straps, 4.0 um wide on a
+pitch of 75.6 um, running from about y = 10.7 um to y = 1,459.7 um. The first
+``VSS`` strap is centred at x = 40.08 um, 30.0 um east of the core's west edge,
+and the first ``VDD`` strap at x = 77.88 um, so the two nets alternate every
+37.8 um.
+
+TopMetal2 belongs to the chip, and the block draws nothing on TopMetal2 or
+TopVia2. Run your TopMetal2 grid east-west across the block and join it with
+TopVia2 onto the block's straps wherever your TopMetal2 straps cross them.
+
+The block's own static IR drop, with the supply fed at its TopMetal1 pins, is
+0.050% (0.60 mV) in run 07, against the limit of 3% per rail. In a hierarchy
+the drops add, so your grid may take the rest of the 3%, about 2.95%, and you
+must keep the sum within 3%.
+
+Fill
+----
+
+The block fills Metal1 to Metal5 and TopMetal1 inside its outline, 0.5 um
+clear of the die edge. The kit's fill script runs first, and a second, denser
+pass then fills the room that it leaves on Metal1 to Metal5. Do not add fill
+on Metal1 to TopMetal1 inside the block's outline. You may fill TopMetal2 over
+it, and you must, since the block draws none there and your chip has to reach
+the kit's global TopMetal2 minimum of 25%.
+
+The block's Activ density stays at about 32.5% (run 07), against the kit's
+global minimum of 35%, so your own fill elsewhere must bring the chip's Activ
+figure up. The fill is floating. The extracted parasitics and the timing views
+leave it out.
+
+Clocks and resets
+-----------------
+
+Drive ``clk_core`` at 122.88 MHz (8.138 ns) and ``clk_reg`` at 26 MHz
+(38.4615 ns) from the TCXO. The two clocks are asynchronous. The register
+port crosses between them through a request and acknowledge handshake with
+two-flop synchronizers inside the block, and the hand-off constraints bound
+those paths.
+
+You may assert each reset at any time, and it must stay low for at least
+160 ns. It is released through a two-flop synchronizer, and inputs sampled at
+the first two edges after the release are ignored. ``scan_mode``
+bypasses both synchronizers. In function, hold ``scan_mode`` and ``scan_en``
+low.
+
+Timing
+------
+
+Every port budget counts from the mean clock arrival at the block's
+registers. An input must be stable at the port no later than its budget after
+the clock edge reaches the block's registers. An output budget is the time
+that your logic needs after the port before the next edge. The minimum of 0 ns
+means that an input must not change before the edge reaches the block's
+registers, and that your register behind an output takes it with that same
+edge.
+
+================================================ ======== ======== ========
+Ports                                            Clock    Max (ns) Min (ns)
+================================================ ======== ======== ========
+``smp_data``, ``smp_valid`` in                   clk_core 3.7      0.0
+``slot_strobe`` in                               clk_core 4.0      0.0
+``jd_addr``, ``jd_valid``, ``jd_matrix_done`` in clk_core 3.3      0.0
+JD port out                                      clk_core 3.3      0.0
+``tc_value``, ``tc_valid`` out                   clk_core 4.0      0.0
+register port in                                 clk_reg  15.4     0.0
+register port out                                clk_reg  15.4     0.0
+================================================ ======== ======== ========
+
+The Liberty views carry the block's clock insertion delay in their arcs. In
+run 07 the mean clock arrival at the registers is 1.843 ns slow and 0.786 ns
+fast for ``clk_core``, and 0.390 ns slow and 0.164 ns fast for ``clk_reg``.
+Balance your clock tree to the block's clock pins with that insertion delay,
+so that your registers at the block's ports see the same edge as the block's
+registers. The budgets then hold as written.
+
+The path group ``stall_fanout`` holds the stall and run enables, from the
+registers ``stall_q`` of ``u_sample_mem`` and ``run_q`` of ``u_correlator``, to
+every lane, ring and data-out clock gate, and the sample word into each lane
+quad's distribution registers. It is internal, so the chip needs nothing for it, but
+it is reported as a group of its own. In run 07 its slack is +4.255 ns setup
+and +0.311 ns hold slow, and +6.551 ns setup and +0.103 ns hold fast.
+
+Scan test
+---------
+
+The block has eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. In
+run 07 they hold 1,030 to 1,031 flops each. One chain (chain 6 in that run)
+starts with the 90 ``clk_reg`` flops and passes into ``clk_core`` flops through
+one lockup latch (``sg13g2_dllrq_1``), which holds the last ``clk_reg`` bit for
+half a cycle.
+
+Drive both clock ports from one 25 MHz tester clock (40 ns). Hold
+``scan_mode`` high for the whole test. Raise ``scan_en`` while you shift and
+lower it for each capture cycle. ``scan_en`` reaches every scan multiplexer
+and clock-gate test enable, so it is timed in shift like a chain input. The
+tester budget counts from the mean arrival of the shift clock at the block's
+registers, as the functional budgets do:
+
+=================================== ========= =========
+Ports                               Max (ns)  Min (ns)
+=================================== ========= =========
+``scan_in[7:0]``, ``scan_en`` in    10.0      0.0
+``scan_out[7:0]`` out               10.0      0.0
+=================================== ========= =========
+
+The minimum of 0 ns assumes that the tester changes its inputs no earlier
+than the shift edge reaches the registers, and samples ``scan_out`` before
+the next edge.
+
+Memory test
+-----------
+
+The six SRAMs have no test access from the block's ports. Their BIST ports
+are tied off and scan sees each SRAM as a black box, so the patterns neither
+write nor read the arrays, and the paths from the registers into the SRAM
+pins are not observed.
+
+You can test the memories only through the function. Load the midamble, code
+and control registers, drive a known warm-up of four slots through the sample
+port, and compare the timing correction and the matrix set read at the JD port
+with the reference model's. That run reaches only the words that a warm-up
+uses, with data set by the channel rather than by a march algorithm. A
+production memory test with a stated fault coverage is open (Rouen-CHE
+specification, Memory test).
+
+Open items
+----------
+
+The figures in this table are from run 07.
+
+============================= =================================================
+Item                          Reason
+============================= =================================================
+Activ density (AFil.g)        The block reaches 32.5% against the kit's global
+                              minimum of 35%. The rows leave no room for Activ
+                              fill clear of NWell, and the kit's Activ fill
+                              step added 1.4 points in 11 minutes. Your fill
+                              outside the block makes up the chip's figure.
+TopMetal2 density (TM2.c)     The kit's density rules hold the block to the
+                              chip's global figure of 25%, but TopMetal2
+                              belongs to the chip. The item is listed against
+                              the sign-off tool rather than the block, and
+                              ``make chip-layers-check`` shows that the block
+                              draws nothing on TopMetal2 or TopVia2.
+memory test                   No production test of the SRAMs exists, as
+                              described above.
+equivalence                   The sign-off's equivalence item settles 556 of
+                              its 26,427 compare points by 20,000 random cycles
+                              rather than by proof. The proof of the placed
+                              netlist that CI runs covers every point.
+size                          The plan estimated about 32,000 placed cells.
+                              The block places 47,040 instances at 8 lanes,
+                              the smallest size, and the measured figure
+                              replaces the estimate. The outline is frozen, so
+                              the die size given under Pins stands.
+mutants                       Four mutants survive the testbench. Three do not
+                              show at the ports, and the fourth changes a
+                              branch that no input reaches (Rouen-CHE,
+                              Status).
+============================= =================================================

@@ -4,8 +4,9 @@ Rouen-CHE specification
 Rouen-CHE is the DRX warm-up channel estimator of the TD-SCDMA/GSM handset
 baseband. One instance sits in each modem, between the receive spine and the
 joint-detection (JD) block. It is delivered as one flat hard macro, `rouen_che`,
-on IHP SG13G2, clocked at 122.88 MHz (96 times the chip rate), with about 32,000
-placed cells and six SRAMs.
+on IHP SG13G2, clocked at 122.88 MHz (96 times the chip rate), with about 47,000
+placed cells at 8 lanes and six SRAMs. The first estimate of 32,000 placed cells
+was replaced by the count of the signed-off layout (47,040 in run 07).
 
 While the modem sleeps in DRX, only the capture unit runs. It stores the
 midamble windows of four downlink slots. On wake-up the correlator, the timing
@@ -382,3 +383,34 @@ clock must not arrive later than its register's. The power grid uses Metal1
 rails, Metal5 straps east-west and TopMetal1 straps north-south, which are the
 block's supply pins. Each SRAM gets its own Metal5 straps over its Metal4
 supply bands. TopMetal2 is left to the chip.
+
+Power
+-----
+
+While the modem sleeps, the engine gate is off and only the capture unit, the
+sample banks' write side, the registers, the JD port and the sequencer are
+clocked. The engine gate is on from wake-up, through warm-up and in live
+operation. The figures below are from run 07's netlist and extracted
+parasitics, with the activity of the testbench's workload split into the
+sequencer's phases (``make power-phases``, runs/09-power-phases.rst). SRAM
+power comes from the SRAMs' Liberty views, and glitches are not counted.
+
+=================================== ======== =========== ===========
+Window                              Cycles   1.20 V 25 C 1.08 V 125 C
+=================================== ======== =========== ===========
+DRX capture                         269,577  5.53 mW     4.62 mW
+DRX capture, engine gate forced on  269,577  32.67 mW    26.27 mW
+wake-up                             16       31.02 mW    25.00 mW
+warm-up correlation                 8,252    57.58 mW    46.85 mW
+warm-up tracking                    1,037    43.94 mW    35.50 mW
+warm-up matrix preparation          12,671   56.41 mW    46.40 mW
+warm-up wait for live entry         40,327   34.82 mW    27.98 mW
+live operation                      168,207  38.06 mW    30.78 mW
+=================================== ======== =========== ===========
+
+The engine gate saves 27.1 mW in DRX capture at 1.20 V, 83% of what the
+block would draw with the gate forced on. Of the 5.53 mW that remains, the
+clock tree takes 2.01 mW and the flops 3.27 mW. Leakage is 0.013 mW at
+25 C and 0.065 mW at 125 C. The engine gate stays on while the engine waits
+for live entry and between slots in live operation, where the idle engine
+draws about 35 mW.

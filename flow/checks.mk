@@ -163,3 +163,16 @@ test-chip-layers-check: $(LAYOUT_DIR)/final/rouen_che.gds
 	@echo "the check refused the TopMetal2 fill"
 
 .PHONY: chip-layers-check test-chip-layers-check
+
+# Scan-enable network report
+# Worst shift-mode slack from scan_en and the chain ports at both corners, and the buffer tree from the port.
+SCAN_ENABLE_DIR ?= $(CHECK_DIR)/scan_enable
+
+scan-enable-report: $(LAYOUT_DIR)/final/rouen_che.def $(call stage_spef,final) scripts/scan_enable.tcl \
+		scripts/timing_design.tcl constraints/shift.sdc $(SDC_FILES)
+	mkdir -p $(SCAN_ENABLE_DIR)
+	set -o pipefail; CHECK_DEF=$(LAYOUT_DIR)/final/rouen_che.def CHECK_SDC=constraints/shift.sdc CHECK_CLOCKS=propagated \
+		$(call spef_env,$(call stage_spef,final)) $(pnr_command) scripts/scan_enable.tcl 2>&1 \
+		| tee $(SCAN_ENABLE_DIR)/scan_enable.log
+
+.PHONY: scan-enable-report

@@ -56,3 +56,19 @@ proc save_stage {stage args} {
     puts $out [format "%s %.1f s" $stage $seconds]
     close $out
 }
+
+# Head a hand-off view with its own title
+# The writer's first line names the tool that wrote the file, which the
+# committed views leave to tools/README.rst.
+proc label_view {path title} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    if {[regexp {^[^\n]*generated-by[^\n]*\n} $text first]} {
+        set text [string range $text [string length $first] end]
+    }
+    set file [open $path w]
+    puts -nonewline $file "$title\n$text"
+    close $file
+}
+

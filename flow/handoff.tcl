@@ -16,6 +16,7 @@ file mkdir $dir
 # across the block on TopMetal2 alone.
 if {$mode eq "func"} {
     write_abstract_lef -bloat_occupied_layers $dir/$design.lef
+    label_view $dir/$design.lef "# Rouen-CHE abstract, written by flow/handoff.tcl"
 }
 
 # Write the constraints without drivers
@@ -38,4 +39,5 @@ foreach line $kept {
 set file [open $sdc_file w]
 puts -nonewline $file [join $kept \n]
 close $file
+label_view $sdc_file "# Rouen-CHE $mode-mode constraints, written by flow/handoff.tcl"
 puts "== hand-off $mode constraints done in [expr {([clock milliseconds] - $stage_start) / 1000.0}] s"

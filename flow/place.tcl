@@ -7,7 +7,7 @@ read_constraints $::env(FLOW_SDC)
 source $rc_script
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
-# Give each tie load its own cell
+# Split the tie nets into cells beside their loads
 foreach tie_port $tie_ports {
     repair_tie_fanout $tie_port
 }

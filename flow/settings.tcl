@@ -98,11 +98,11 @@ set scan_out_buffer sg13g2_buf_1
 set buffer_cells sg13g2_buf_*
 set signal_layers Metal2-Metal5
 set place_density 0.60
-# Every tie load keeps a tie cell of its own. Shared cells would save at
-# most the 2,123 ties of run 06, 15,400 um2 or 1.7% of the cell area, and
-# would turn each tie into a routed net across a row's neighbours. One cell
-# beside each pin needs no routing and keeps every tied gate one short wire
-# from its cell's supply.
+# Tie cells are shared by nearby pins up to the library's fanout limit of
+# eight. In run 06, 784 tie-high cells serve eight flop resets each and 1,242
+# serve one pin, 2,123 cells of 15,400 um2, 1.7% of the cell area. That
+# bound is kept: fewer, wider tie nets would need routing across the rows and
+# save under 1% of the area.
 set tie_ports {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
 
 # Corners

@@ -15,4 +15,5 @@ read_constraints $dir/${design}_func.sdc
 read_spef $flow_dir/final/${design}_$corner.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $dir/${design}_$corner.lib
+label_view $dir/${design}_$corner.lib "/* Rouen-CHE $corner timing view, written by flow/timing_model.tcl */"
 puts "== $corner timing view done in [expr {([clock milliseconds] - $stage_start) / 1000.0}] s"

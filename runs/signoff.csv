@@ -1,15 +1,15 @@
 name,figure,value
 rouen_che,bench_warmup_cycles,22003
-rouen_che,cell_area_um2,896357
+rouen_che,cell_area_um2,900111
 rouen_che,core_area_um2,3.16534e+06
 rouen_che,die_area_um2,3.24457e+06
-rouen_che,excepted_endpoints,7537
-rouen_che,exceptions,16
-rouen_che,hold_slack_ns,0.104976
+rouen_che,excepted_endpoints,7381
+rouen_che,exceptions,14
+rouen_che,hold_slack_ns,0.096186
 rouen_che,max_delays_ns,48.138
 rouen_che,period_ns,8.138
-rouen_che,power_mw,20.6495
-rouen_che,setup_slack_ns,0.353581
+rouen_che,power_mw,20.6722
+rouen_che,setup_slack_ns,0.491684
 rouen_che,synth_cells,38396
-rouen_che,timed_endpoints,36896
-rouen_che,wire_length_um,2.39629e+06
+rouen_che,timed_endpoints,45207
+rouen_che,wire_length_um,2.41553e+06

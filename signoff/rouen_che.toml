@@ -139,3 +139,24 @@ build = "cp tests/cases/macro_flipped.def build/flow/place/rouen_che.def"
 command = "python3 scripts/check_floorplan.py --only macros build/flow/place/rouen_che.def"
 says = "FAIL macros"
 needs = ["build/flow/place/rouen_che.def"]
+
+# Committed hand-off views, written again by every make signoff
+[[rebuilt]]
+committed = "handoff/rouen_che.lef"
+built = "build/flow/handoff/rouen_che.lef"
+
+[[rebuilt]]
+committed = "handoff/rouen_che_func.sdc"
+built = "build/flow/handoff/rouen_che_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/rouen_che_shift.sdc"
+built = "build/flow/handoff/rouen_che_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/rouen_che_slow.lib"
+built = "build/flow/handoff/rouen_che_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/rouen_che_fast.lib"
+built = "build/flow/handoff/rouen_che_fast.lib"
