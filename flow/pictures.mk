@@ -2,7 +2,7 @@
 
 REPORT_DIR ?= $(BUILD)/reports
 PICTURE_DIR ?= $(BUILD)/pictures
-PICTURE_RUN ?= run 06 (commit 4286cd3)
+PICTURE_RUN ?= run 07 (commit 410cdf7)
 PICTURE_DEF ?= $(LAYOUT_DIR)/final/rouen_che.def
 PICTURE_ROUTE_DEF ?= $(CHECK_DIR)/layout/cts.def
 PICTURE_WIDTH ?= 900

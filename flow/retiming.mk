@@ -6,12 +6,12 @@ RETIMING_SPEF ?= $(LAYOUT_DIR)/final/rouen_che_slow.spef
 RETIMING_SDC ?= $(FUNC_SDC)
 
 # Name the layout that the figures come from
-RETIMING_LAYOUT ?= run 06 (commit 4286cd3)
+RETIMING_LAYOUT ?= run 07 (commit 410cdf7)
 
 retiming_env = RETIMING_NETLIST=$(RETIMING_NETLIST) RETIMING_SPEF=$(RETIMING_SPEF) RETIMING_SDC=$(RETIMING_SDC) \
 	RETIMING_LAYOUT="$(RETIMING_LAYOUT)"
 retiming_paths = $(retiming_env) RETIMING_WIRES=$(1) RETIMING_REPORT=$(RETIMING_DIR)/stage_paths_$(1).rpt \
-	$(OPENROAD) -exit -no_splash scripts/retiming_paths.tcl 2>&1 | tee $(RETIMING_DIR)/stage_paths_$(1).log
+	$(pnr_command) scripts/retiming_paths.tcl 2>&1 | tee $(RETIMING_DIR)/stage_paths_$(1).log
 
 retiming test-retiming: SHELL := /bin/bash
 retiming test-retiming: .SHELLFLAGS := -o pipefail -c
