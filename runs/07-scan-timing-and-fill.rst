@@ -57,19 +57,19 @@ over the block. This is listed in ``signoff/pending`` as a fault of the
 sign-off command, and ``make chip-layers-check`` stands in. Activ stays at
 32.5%, as the rows leave no room for Activ fill clear of NWell.
 
-=========== ============ =============== ===========
-Layer       Drawn, run 06 With fill, run 07 Limits
-=========== ============ =============== ===========
-Activ       32.5%        32.5%           35 to 55%
-GatPoly     24.1%        24.1%           at least 15%
-Metal1      26.2%        45.2%           35 to 60%
-Metal2      14.0%        36.4%           35 to 60%
-Metal3      15.9%        42.8%           35 to 60%
-Metal4      15.6%        50.9%           35 to 60%
-Metal5      17.6%        53.2%           35 to 60%
-TopMetal1   10.4%        35.2%           25 to 70%
-TopMetal2   0%           0%              25 to 70%, the chip's
-=========== ============ =============== ===========
+========= ============= ================= =====================
+Layer     Drawn, run 06 With fill, run 07 Limits
+========= ============= ================= =====================
+Activ     32.5%         32.5%             35 to 55%
+GatPoly   24.1%         24.1%             at least 15%
+Metal1    26.2%         45.2%             35 to 60%
+Metal2    14.0%         36.4%             35 to 60%
+Metal3    15.9%         42.8%             35 to 60%
+Metal4    15.6%         50.9%             35 to 60%
+Metal5    17.6%         53.2%             35 to 60%
+TopMetal1 10.4%         35.2%             25 to 70%
+TopMetal2 0%            0%                25 to 70%, the chip's
+========= ============= ================= =====================
 
 =============================== ====================== ======================
 Figure                          run 06                 run 07
