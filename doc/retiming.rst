@@ -11,10 +11,12 @@ fixed latencies of these pipelines would shorten the clock period, counting
 wire delay as well as gate delay, and whether that matters for a faster
 grade. No RTL is changed by it.
 
-Every figure comes from the routed layout of run 06 (commit 4286cd3), timed
-at the slow corner (1.08 V, 125 C) with the functional constraints and their
-on-chip variation derates of 0.95 early and 1.05 late. The parasitics are the
-layout's own extraction, with capacitance scaled by 1.12 for the slow corner.
+Every figure comes from the routed layout of run 07 (commit 410cdf7), the
+final layout, unless another run is named with it. The analysis scripts are
+those of commit 4e684ae. The layout is timed at the slow corner (1.08 V, 125 C) with
+the functional constraints and their on-chip variation derates of 0.95 early
+and 1.05 late. The parasitics are the layout's own extraction, with
+capacitance scaled by 1.12 for the slow corner.
 
 Pipelines and their latencies
 -----------------------------
@@ -57,42 +59,43 @@ drives its pin loads alone.
 ============ ==================== ============================ ======= ======= ======= ============= ============
 Pipeline     Stage (registers)    Worst path starts at         Slack   Gate    Wire    Clock to out  Gate, ideal
 ============ ==================== ============================ ======= ======= ======= ============= ============
-``mac0``     products             ``ant0_b_im[7]``             1.037   6.034   0.009   0.339         4.412
-``mac0``     sums                 ``product_conj``             2.047   4.908   0.005   0.486         3.988
-``mac0``     accumulators         ``sum_first``                0.953   6.004   0.006   0.496         5.139
-``mac0``     accumulator loop     ``acc_im[1]``                1.293   5.692   0.004   0.484         4.981
-``mac1``     products             ``ant1_b_re[9]``             0.585   6.408   0.013   0.349         4.434
-``mac1``     sums                 ``re_re[35]``                1.010   5.838   0.011   0.461         4.020
-``mac1``     accumulators         ``sum_first``                0.354   6.721   0.005   0.391         5.548
-``mac1``     accumulator loop     ``acc_im[1]``                0.509   6.448   0.004   0.488         5.386
-``response`` ``ant*_biased``      ``u_cmac1.acc_re[20]``       1.088   5.852   0.005   0.519         4.691
-``response`` ``comb_wdata``       ``cr_shift_q[2]``            2.777   4.202   0.007   0.431         3.001
-``block``    ``block_*``          ``u_cmac1.acc_re[17]``       2.164   4.806   0.010   0.425         3.888
-``block``    quotient, guard,     ``block_re_lower[16]``       1.841   5.199   0.005   0.433         4.212
+``mac0``     products             ``ant0_a_re[2]``             1.282   5.790   0.013   0.363         4.226
+``mac0``     sums                 ``re_re[42]``                2.018   4.848   0.003   0.552         3.988
+``mac0``     accumulators         ``sum_first``                0.898   6.049   0.006   0.489         5.128
+``mac0``     accumulator loop     ``acc_re[0]``                1.235   5.822   0.004   0.384         4.981
+``mac1``     products             ``ant1_b_re[2]``             0.932   6.032   0.013   0.465         4.434
+``mac1``     sums                 ``re_re[36]``                1.127   5.694   0.011   0.454         4.020
+``mac1``     accumulators         ``sum_first``                0.667   6.389   0.005   0.391         5.327
+``mac1``     accumulator loop     ``acc_re[0]``                0.757   6.202   0.004   0.507         5.246
+``response`` ``ant*_biased``      ``u_cmac1.acc_re[20]``       1.222   5.745   0.004   0.499         4.703
+``response`` ``comb_wdata``       ``cr_shift_q[3]``            2.837   4.093   0.005   0.508         2.935
+``block``    ``block_*``          ``u_cmac1.acc_re[16]``       2.206   4.775   0.013   0.411         3.888
+``block``    quotient, guard,     ``block_re_lower[16]``       1.847   5.200   0.004   0.434         4.249
              sticky
-``block``    ``rounded_*``        ``quotient_im[0]``           1.381   5.662   0.003   0.435         5.010
-``block``    ``twin_im``          ``rounded``                  3.742   3.369   0.023   0.347         2.409
-``block``    ``corr_wdata``       ``rounded``                  2.295   4.806   0.025   0.347         3.299
+``block``    ``rounded_*``        ``quotient_im[0]``           1.444   5.633   0.003   0.430         5.012
+``block``    ``twin_im``          ``rounded``                  4.029   3.037   0.020   0.348         2.409
+``block``    ``corr_wdata``       ``rounded``                  2.579   4.482   0.023   0.348         3.355
 ============ ==================== ============================ ======= ======= ======= ============= ============
 
 All delays and slacks are in ns. The loop rows are the worst path from an
-accumulator back to the accumulators. The control ranks, with 5.6 ns of slack
-or more, and the write-control outputs, with 3.4 ns or more, are left out of
+accumulator back to the accumulators. The control ranks, with 5.4 ns of slack
+or more, and the write-control outputs, with 3.0 ns or more, are left out of
 the table, but they are in the analysis.
 
-Two things stand out. The net delays add up to at most 0.043 ns on any of
-these paths, against 3 to 7 ns in the cells, because the stages are placed
-compactly and their nets are short. The wires still cost 0.7 to 2.0 ns a
+Two things stand out. The net delays add up to at most 0.041 ns on any of
+these paths, against 3 to 6.4 ns in the cells, because the stages are placed
+compactly and their nets are short. The wires still cost 0.6 to 1.7 ns a
 stage through the capacitance that the cells drive, since without parasitics
 the same stages need that much less cell delay.
 
 The worst path of ``mac1`` runs from the first-term flag ``sum_first``
 through two inverters into the accumulator's select and along its carry
-chain to ``acc_im[31]``. With the layout's extraction it is the worst setup
-path of the block, at +0.354 ns, just ahead of the SRAM read paths. The
-sign-off of run 06 extracts the layout itself and times this endpoint at
-+0.812 ns, and its worst path is the read of impulse-response bank 0 into
-``ir_dout0_q[30]`` at +0.354 ns.
+chain to ``acc_im[31]``, at +0.667 ns. It is the worst path of the four
+pipelines, but unlike on run 06 not of the block, since the SRAM read paths
+are worse, from +0.437 ns with the layout's extraction. The sign-off of run
+07 extracts the layout itself and times this ``mac1`` endpoint at
++1.093 ns, and its worst path is the read of sample bank 1 into
+``u_sample_mem.dout_q[1][47]`` at +0.492 ns.
 
 Method
 ------
@@ -150,74 +153,75 @@ Minimum periods
 Pipeline     T before T after  Period now Retimed  No wire delay,   Ideal wires,
                                                    now and retimed  now and retimed
 ============ ======== ======== ========== ======== ================ ================
-``mac0``     6.043    5.793    7.156      6.898    7.146, 6.894     6.117, 5.971
-``mac1``     6.727    6.453    7.773      7.491    7.768, 7.486     6.506, 6.339
-``response`` 5.857    4.712    7.017      5.836    7.012, 5.832     5.628, 4.588
-``block``    5.665    4.694    6.714      5.713    6.711, 5.710     5.956, 4.812
+``mac0``     6.055    5.843    7.213      6.994    7.207, 6.990     6.115, 5.962
+``mac1``     6.394    6.206    7.451      7.257    7.446, 7.252     6.284, 6.201
+``response`` 5.749    4.628    6.878      5.722    6.873, 5.718     5.656, 4.597
+``block``    5.636    4.676    6.650      5.660    6.647, 5.657     5.952, 4.830
 ============ ======== ======== ========== ======== ================ ================
 
 T is in ns between register output and register input, the periods in ns.
 
-Retiming takes 0.26 to 0.28 ns off the period of each MAC and about 1.0 to
-1.2 ns off each rounding pipeline. Setting the wire delays to zero changes
-each period by 3 to 10 ps, before and after retiming, and the moves stay the
-same. Wire delay in the sense of the reference changes nothing here. What the
-wires do change is the cell delay: timed with ideal wires the MACs would run
-1.0 to 1.3 ns faster before any register moves.
+Retiming takes 0.19 to 0.22 ns off the period of each MAC and 1.0 to 1.2 ns
+off each rounding pipeline. Setting the wire delays to zero changes each
+period by 3 to 6 ps, before and after retiming, and the moves stay the same.
+Wire delay in the sense of the reference changes nothing here. What the wires
+do change is the cell delay. Timed with ideal wires, the MACs would run 1.1
+to 1.2 ns faster before any register moves.
 
 Register moves
 --------------
 
-The moves with wire delay counted are the same as without it.
+The moves with wire delay counted are the same as without it. On run 06
+(commit 52561e8) the ``mac0`` product rank and ``rounded`` moved as well. On
+run 07 their stages are no longer the bound, and they stay.
 
 ============ ================================================================== ==============================
 Pipeline     Moves                                                              Bound after the moves
 ============ ================================================================== ==============================
-``mac0``     The product rank moves back across the last cell of the worst      first term into the
-             multiplier path, an XNOR (0.318 ns). The first-term and valid      accumulator, whose next cell
-             rank moves forward across the inverter on ``sum_first``            lies on the accumulate loop
-             (0.216 ns).
-``mac1``     The first-term and valid rank moves forward across the two         accumulator loop, 6.452 ns
-             inverters on ``sum_first`` (0.354 ns), which duplicates
-             ``sum_first`` at their loads.
+``mac0``     The first-term and valid rank moves forward across the inverter    first term into the
+             on ``sum_first`` (0.212 ns).                                       accumulator, 5.843 ns, whose
+                                                                                next cell lies on the loop
+``mac1``     The first-term and valid rank moves forward across the two         accumulator loop, 6.206 ns
+             inverters on ``sum_first`` (0.301 ns).
 ``response`` The ``ant*_biased`` rank moves back across the last six cells of   accumulator into the bias
-             the bias adder (1.145 ns), into the shift and saturate stage.      adder
-``block``    ``block_*`` moves back across one cell (0.183 ns), the quotient,   antenna sum into the shift
+             the bias adder (1.121 ns), into the shift and saturate stage.      adder
+``block``    ``block_*`` moves back across one cell (0.184 ns), the quotient,   antenna sum into the shift
              guard and sticky rank across four (0.718 ns) and ``rounded_*``     and the shift into the
-             across eight cells of the rounding adder (1.690 ns). ``rounded``   rounding adder
-             moves forward across its load buffer (0.426 ns).
+             across eight cells of the rounding adder (1.678 ns).               rounding adder
 ============ ================================================================== ==============================
 
 Each MAC is bound by its accumulator. The carry chain from an accumulator
 back to the accumulators is a loop with one register, which no retiming can
-shorten, and the first-term select sits at the head of that chain. A shorter
-MAC period would need another accumulator, for example one that keeps its
-carries apart, and that is a change of the RTL, not a retiming.
+shorten, and the first-term select sits at the head of that chain. In
+``mac0`` the first term binds 0.017 ns above the loop, since the cell after
+its inverter already lies on the accumulate loop. A shorter MAC period would
+need another accumulator, for example one that keeps its carries apart, and
+that is a change of the RTL, not a retiming.
 
 Conclusion
 ----------
 
-The block meets 8.138 ns with +0.354 ns of worst setup slack at sign-off, at
-the read of impulse-response bank 0. That path and the other SRAM read paths
-set the block's period, not the MACs. On the worst of them the SRAM's own
-clock-to-output takes 6.78 ns, and only 0.3 to 0.5 ns of cells lie between
-the SRAM pins and their data-out registers, so there is nothing to move.
-With the layout's extraction the twenty worst endpoints of the block are the
-``mac1`` accumulator at +0.354 ns, the reads of impulse-response bank 0
-(+0.365 ns), the combined memory (+0.368 ns), sample bank 0 (+0.369 ns) and
-sample bank 1 (+0.414 ns), and two more ``mac1`` accumulator bits. The SRAM
-reads alone bound the block at about 7.76 ns, and at 7.77 ns with the
-sign-off's extraction.
+The SRAM reads limit the period, not the MACs. The block meets 8.138 ns with
++0.492 ns of worst setup slack at the sign-off of run 07, at the read of
+sample bank 1, and the thirty worst endpoints of that sign-off are all SRAM
+reads. With the layout's extraction the twenty worst endpoints are again all
+SRAM reads, from sample bank 1 (+0.437 ns), impulse-response bank 0
+(+0.466 ns), sample bank 0 (+0.467 ns) and the combined memory (+0.522 ns).
+On these twenty paths the SRAM's own clock-to-output takes 6.76 to 6.86 ns,
+and only 0.25 to 0.35 ns of cells lie between the SRAM pins and their
+data-out registers, so there is nothing to move. The SRAM reads alone bound
+the block at about 7.69 ns with the layout's extraction, and at 7.63 ns with
+the sign-off's.
 
-Retiming ``mac1`` would move its period from 7.77 ns to about 7.49 ns and
-take it out of the worst endpoints, but the block would still need 7.76 ns
-for the SRAM reads. The gain for a faster grade is therefore about 0.01 ns
-with the layout's extraction and none with the sign-off's, which does not
-matter. A faster grade needs the SRAM reads first, through an
-earlier SRAM clock than the clock tree now gives or a faster memory. Once
-those are below 7.5 ns, the MAC accumulators bind at about 7.5 ns even after
-retiming, and the rounding pipelines, at 5.7 to 5.8 ns after retiming, still
-have margin. No retiming is applied to run 06.
+The MACs already run faster than that without any move. ``mac1`` needs
+7.45 ns with the layout's extraction and about 7.01 ns with the sign-off's.
+Retiming would gain nothing for a faster grade with either extraction. Such
+a grade needs the SRAM reads first, through an earlier SRAM clock than the
+clock tree now gives or a faster memory. Once those are below 7.45 ns, the
+``mac1`` accumulator binds. Retiming then brings it to about 7.26 ns, where
+its loop with one register sets the floor. The rounding pipelines, at 5.66
+to 5.72 ns after retiming, still have margin. No retiming is applied to
+run 07.
 
 Limits of the analysis
 ----------------------
@@ -231,7 +235,7 @@ Limits of the analysis
   changes loads, sizing and buffering, which the reference's slide on future
   work also names.
 - The periods keep the register overhead of each pipeline's reported worst
-  path. The largest overhead among a pipeline's paths is up to 0.22 ns above
+  path. The largest overhead among a pipeline's paths is up to 0.23 ns above
   that (in ``mac1``), so a path with such an overhead could end up worse than
   shown.
 - A register moved onto a net sits at either end of it. The reference's
@@ -240,18 +244,19 @@ Limits of the analysis
 - Only setup at the slow corner was analysed. Hold at the fast corner, the
   other corners and the shift mode were not.
 - The timing uses the layout's own extraction, which times the ``mac1``
-  accumulator 0.46 ns worse than the sign-off's extraction does.
-- The control ranks that a move takes along (``sum_first``, ``sum_valid``,
-  ``rounded``) are moved as registers. How the accumulator's enable and the
+  accumulator 0.43 ns and the worst SRAM read 0.05 ns worse than the
+  sign-off's extraction of run 07 does.
+- The control ranks that a move takes along (``sum_first``, ``sum_valid``)
+  are moved as registers. How the accumulator's enable and the
   first-term select would be rewritten in the RTL was not worked out.
 - The tracker's pipelines were not analysed.
 
 Running the analysis
 --------------------
 
-``make retiming`` times the stages twice in OpenSTA, with the extracted
-parasitics and with ideal wires (``scripts/retiming_paths.tcl``), and then
-retimes them (``scripts/retiming.py``). It writes into ``build/retiming/``:
+``make retiming`` times the stages twice with the router's timer, with the
+extracted parasitics and with ideal wires (``scripts/retiming_paths.tcl``),
+and then retimes them (``scripts/retiming.py``). It writes into ``build/retiming/``:
 
 =================================== =================================================
 File                                Contents
@@ -264,8 +269,8 @@ File                                Contents
 =================================== =================================================
 
 It reads ``build/flow/final/rouen_che.v`` and ``rouen_che_slow.spef``, which
-it does not rebuild, and took 46 to 48 s on run 06. Set ``RETIMING_LAYOUT`` to name
-another layout in the reports. The analysis fails on any report line it
+it does not rebuild, and took about 15 s on run 07. Set ``RETIMING_LAYOUT``
+to name another layout in the reports. The analysis fails on any report line it
 cannot read, on a path whose arcs do not add up to its arrival, and on a
 report cut short. ``make test-retiming`` feeds it a report cut short in an
 arc line and passes only when it fails there.

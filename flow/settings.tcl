@@ -99,10 +99,10 @@ set buffer_cells sg13g2_buf_*
 set signal_layers Metal2-Metal5
 set place_density 0.60
 # Tie cells are shared by nearby pins up to the library's fanout limit of
-# eight. In run 06, 784 tie-high cells serve eight flop resets each and 1,242
-# serve one pin, 2,123 cells of 15,400 um2, 1.7% of the cell area. That
-# bound is kept: fewer, wider tie nets would need routing across the rows and
-# save under 1% of the area.
+# eight. In run 07, 784 tie-high cells serve eight loads each, nearly all
+# flop resets, and 1,242 serve one pin: 2,123 cells of 15,400 um2, 1.7% of
+# the cell area. That bound is kept, since fewer, wider tie nets would need
+# routing across the rows and save under 1% of the area.
 set tie_ports {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
 
 # Corners

@@ -1,22 +1,21 @@
-Run 07: power by operating phase
+Run 09: power by operating phase
 ================================
 
 Rouen-CHE spends most of a DRX cycle in capture, with the engine clock gated
 off and only the capture unit, the registers and the sequencer clocked. The
-sign-off of run 06 gives one power figure, 20.65 mW at the typical corner,
+sign-off of run 07 gives one power figure, 20.67 mW at the typical corner,
 averaged over the whole workload. This run splits that workload into the
 sequencer's phases and gives the power of each, so that you can see what the
 block draws while the modem sleeps and what the engine clock gate saves.
 
-This is a draft. The figures come from the netlist, DEF and extracted
-parasitics of run 06 (commit 4286cd3), and are to be renewed on the final
-layout.
+The figures come from the netlist, DEF and extracted parasitics of run 07
+(commit 410cdf7), the final layout, unless a run is named with them.
 
 What was run
 ------------
 
-``make power-phases`` ran these steps, and writes everything into
-``build/power/``.
+``make power-phases`` ran on commit 4e684ae. It runs these steps and writes
+everything into ``build/power/``.
 
 #. The top-level testbench's workload run (``+test=workload``, the run that
    sign-off takes for power) on the routed netlist with the kit's cell and
@@ -37,9 +36,10 @@ Each window run must reach the window's end and must print the same phase
 changes as the first run up to there, every net of the layout must have an
 activity, and only top-level ports may be left to the timer. A window with no
 toggle, a run that ends elsewhere, or a missing or unreadable file stops the
-target with an error. Two runs from an empty folder gave the same figures to
-the last digit. The target took 12 minutes on four threads, most of it in the
-window runs.
+target with an error. On run 07 the target took 13 minutes on four threads,
+most of it in the window runs, and only the 127 top-level ports were left to
+the timer. On run 06, two runs from an empty folder gave the same figures to
+the last digit.
 
 How the windows were found
 --------------------------
@@ -75,20 +75,20 @@ JD reads and the idle cycles between slots.
 Results
 -------
 
-Totals in mW, with the length of each window.
+Totals in mW on run 07, with the length of each window.
 
 ==================================== ========= ============ ========== ==========
 Window                               Cycles    Length (us)  Typical    Slow
 ==================================== ========= ============ ========== ==========
-reset and register set-up            1,321     10.7         5.03       4.13
-DRX capture                          269,577   2,193.8      5.63       4.70
-wake-up                              16        0.13         30.92      24.92
-warm-up correlation                  8,252     67.2         56.53      45.99
-warm-up tracking                     1,037     8.4          43.83      35.41
-warm-up matrix preparation           12,671    103.1        56.31      46.33
-warm-up wait for live entry          40,327    328.2        34.71      27.89
-live operation                       168,207   1,368.9      37.93      30.67
-whole run, weighted by length        501,408   4,080.5      21.00      17.07
+reset and register set-up            1,321     10.7         4.93       4.05
+DRX capture                          269,577   2,193.8      5.53       4.62
+wake-up                              16        0.13         31.02      25.00
+warm-up correlation                  8,252     67.2         57.58      46.85
+warm-up tracking                     1,037     8.4          43.94      35.50
+warm-up matrix preparation           12,671    103.1        56.41      46.40
+warm-up wait for live entry          40,327    328.2        34.82      27.98
+live operation                       168,207   1,368.9      38.06      30.78
+whole run, weighted by length        501,408   4,080.5      21.02      17.09
 ==================================== ========= ============ ========== ==========
 
 The shares below are the groups of ``report_power``. Clock tree is the clock
@@ -96,71 +96,76 @@ buffers and gates, sequential the flops and latches with their clock pins,
 and SRAM the six macros. The four add up to the total. Leakage is contained
 in them and is listed apart.
 
-The typical corner gives these shares, in mW.
+The typical corner gives these shares on run 07, in mW.
 
 ==================================== ========== ========== ============= ====== =======
 Window                               Clock tree Sequential Combinational SRAM   Leakage
 ==================================== ========== ========== ============= ====== =======
-reset and register set-up            2.112      2.767      0.041         0.112  0.013
-DRX capture                          2.111      3.267      0.136         0.116  0.013
-wake-up                              9.695      20.760     0.222         0.240  0.013
-warm-up correlation                  12.974     33.499     4.556         5.497  0.013
-warm-up tracking                     9.936      23.910     1.465         8.524  0.013
-warm-up matrix preparation           9.936      29.952     7.149         9.278  0.013
-warm-up wait for live entry          9.936      24.440     0.134         0.199  0.013
-live operation                       10.010     24.710     1.363         1.846  0.013
+reset and register set-up            2.008      2.771      0.040         0.112  0.013
+DRX capture                          2.007      3.271      0.134         0.116  0.014
+wake-up                              9.786      20.771     0.220         0.240  0.013
+warm-up correlation                  14.041     33.530     4.512         5.497  0.013
+warm-up tracking                     10.031     23.918     1.467         8.524  0.013
+warm-up matrix preparation           10.031     29.952     7.148         9.278  0.013
+warm-up wait for live entry          10.031     24.453     0.133         0.199  0.013
+live operation                       10.130     24.721     1.361         1.846  0.013
 ==================================== ========== ========== ============= ====== =======
 
-The slow corner gives these, in mW.
+The slow corner gives these on run 07, in mW.
 
 ==================================== ========== ========== ============= ====== =======
 Window                               Clock tree Sequential Combinational SRAM   Leakage
 ==================================== ========== ========== ============= ====== =======
-reset and register set-up            1.706      2.229      0.050         0.145  0.064
-DRX capture                          1.705      2.719      0.126         0.148  0.065
-wake-up                              7.773      16.643     0.197         0.302  0.064
-warm-up correlation                  10.400     27.345     3.681         4.565  0.063
-warm-up tracking                     7.966      19.260     1.195         6.993  0.063
-warm-up matrix preparation           7.966      24.983     5.799         7.580  0.064
-warm-up wait for live entry          7.966      19.534     0.125         0.268  0.063
-live operation                       8.026      19.932     1.118         1.597  0.063
+reset and register set-up            1.621      2.235      0.049         0.145  0.065
+DRX capture                          1.620      2.726      0.125         0.148  0.065
+wake-up                              7.841      16.659     0.196         0.302  0.065
+warm-up correlation                  11.248     27.389     3.644         4.565  0.064
+warm-up tracking                     8.037      19.273     1.196         6.993  0.064
+warm-up matrix preparation           8.037      24.989     5.799         7.580  0.064
+warm-up wait for live entry          8.037      19.552     0.123         0.268  0.064
+live operation                       8.116      19.948     1.117         1.597  0.064
 ==================================== ========== ========== ============= ====== =======
 
 The slow corner comes out lower than the typical one, as its lower supply
 outweighs its larger capacitance and the few tens of microwatts of leakage.
 
-The whole-run figure weighs each window's power by its length. It is 21.00 mW
-against the sign-off's 20.65 mW for the same workload. The timer evaluates
-state-dependent power, the SRAMs' access energy among it, from each pin's time
+The whole-run figure weighs each window's power by its length. It is 21.02 mW
+against the 20.67 mW of run 07's sign-off for the same workload. The timer
+evaluates state-dependent power, the SRAMs' access energy among it, from each pin's time
 high as if the pins were independent. Within a short window these times follow
 the phase more closely than over the whole run, so the weighted SRAM power
-(1.04 mW) lies above the whole-run figure (0.83 mW in sign-off).
+(1.04 mW) lies above the whole-run figure (0.83 mW in run 07's sign-off).
+
+Against run 06 (commit 52561e8), whose layout gave the same windows, each
+window moved by less than 0.14 mW at the typical corner except warm-up
+correlation. That window rose from 56.53 to 57.58 mW, almost all of it in the
+clock tree (12.97 to 14.04 mW). Its cause was not traced.
 
 Engine clock gate
 -----------------
 
-DRX capture was run a second time with the gate cell's enable pin forced to 1,
-so that the engine clock ran through the whole window. The sequencer's own
+On run 07, DRX capture was run a second time with the gate cell's enable pin
+forced to 1, so that the engine clock ran through the whole window. The sequencer's own
 ``engine_on`` still drove its other loads, and the run passed the same phase
 changes at the same edges.
 
 ========== ============= ============== ========== =======
 Corner     Gate working  Gate forced on Saving     Share
 ========== ============= ============== ========== =======
-typical    5.63 mW       32.56 mW       26.93 mW   82.7%
-slow       4.70 mW       26.19 mW       21.49 mW   82.1%
+typical    5.53 mW       32.67 mW       27.14 mW   83.1%
+slow       4.62 mW       26.27 mW       21.66 mW   82.4%
 ========== ============= ============== ========== =======
 
 The engine clock net toggled 0 times in DRX capture with the gate working and
 twice in every core cycle with it forced on. At the typical corner the saving
-is 7.8 mW in the engine's clock tree, 19.0 mW in the flops clocked by it and
+is 8.0 mW in the engine's clock tree, 19.0 mW in the flops clocked by it and
 0.09 mW in the SRAMs. Below the engine gate, the lane, shadow, quad, ring and
 write gates stayed off in both runs, while the correlator's control gate and
 the sample memory's data-out gate passed the forced clock on.
 
 The engine clock stays on from wake-up until the next DRX entry. An idle
-engine therefore draws about as much in the warm-up wait (34.7 mW) and between
-live slots as with the gate forced on in DRX.
+engine therefore draws about as much in the warm-up wait (34.8 mW) and between
+live slots as with the gate forced on in DRX (32.7 mW).
 
 Limits of the method
 --------------------
@@ -174,7 +179,7 @@ Limits of the method
   driven by the activity of the SRAM pins in the behavioural models. It does
   not depend on the data stored.
 - Nets that stay unknown through a window, mostly engine registers without
-  reset before their first clock (about 32,500 nets in DRX capture), count
+  reset before their first clock (32,351 nets in DRX capture on run 07), count
   as high half of the time and do not toggle.
 - The figures hold for this one workload run, at the nominal sample rate. DRX
   capture covers three slot periods and the fourth slot up to its window's
