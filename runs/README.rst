@@ -16,11 +16,13 @@ Run Commit   Stage reached             WNS     TNS     Hold   Overflow DRC  Core
 05  a39eeb0  sign-off, SIGNOFF PASS    +0.387  0.000   +0.038 0        0    2186 x 1448
 06  52561e8  sign-off, SIGNOFF PASS    +0.354  0.000   +0.105 0        0    2186 x 1448
 07  410cdf7  sign-off, SIGNOFF OPEN    +0.492  0.000   +0.096 0        2    2186 x 1448
+10  23f5948  release, SIGNOFF FAIL     +0.492  0.000   +0.096 0        2    2186 x 1448
 === ======== ========================= ======= ======= ====== ======== ==== ================
 
 Run 07's DRC count is the two global density rules that ``signoff/pending``
 lists; its timing and crossings were renewed on commit 0eaa022, with the same
-layout. Runs 08 and 09 are analyses of run 07's layout (floorplan views, and
+layout. Run 10 is the release run, which rebuilt run 07's layout and failed the
+release bars on the same two rules alone. Runs 08 and 09 are analyses of run 07's layout (floorplan views, and
 power by operating phase), and doc/retiming.rst analyses its MAC pipelines.
 
 Hold before the clock tree is not meaningful; it is listed for completeness.
