@@ -214,9 +214,10 @@ The figures in this table are from run 07.
 Item                          Reason
 ============================= =================================================
 Activ density (AFil.g)        The block reaches 32.5% against the kit's global
-                              minimum of 35%. The rows leave no room for Activ
-                              fill clear of NWell, and the kit's Activ fill
-                              step added 1.4 points in 11 minutes. Your fill
+                              minimum of 35%. The kit's Activ fill step added
+                              1.4 points and is not run. Room for a second
+                              Activ pass is left (4.4% of the die), but the
+                              pass is not written. Until then your fill
                               outside the block makes up the chip's figure.
 TopMetal2 density (TM2.c)     The kit's density rules hold the block to the
                               chip's global figure of 25%, but TopMetal2

@@ -70,9 +70,9 @@ TopMetal2 density       The kit's global minimum of 25% applies to the chip's
                         block to it regardless, which is listed against the
                         command.
 Activ density           32.5% against the kit's global minimum of 35%. The
-(``AFil.g``)            rows leave no room for Activ fill clear of NWell. The
-                        chip's fill outside the block must make up the chip's
-                        figure.
+(``AFil.g``)            kit's Activ fill step added 1.4 points and is not run.
+                        4.4% of the die is left for a second Activ pass, which
+                        is not written yet.
 memory test             The SRAMs have no test access from the ports, so only
                         a functional test is possible (specification, Memory
                         test).

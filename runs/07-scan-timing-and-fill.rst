@@ -55,7 +55,11 @@ global rules. TopMetal2 is the chip's layer, and the block draws nothing on
 it, so its global minimum of 25% can only be met by the chip's grid and fill
 over the block. This is listed in ``signoff/pending`` as a fault of the
 sign-off command, and ``make chip-layers-check`` stands in. Activ stays at
-32.5%, as the rows leave no room for Activ fill clear of NWell.
+32.5%. The kit's Activ fill step added only 1.4 points on run 06 in 11
+minutes, so it is not run. A measurement of run 07's GDS leaves 4.4% of the
+die free for Activ fill at least 1 um wide and clear of NWell (1.0 um),
+GatPoly and contacts (1.1 um) and Activ (0.42 um), so a second Activ pass
+could reach the minimum. It is not written yet.
 
 ========= ============= ================= =====================
 Layer     Drawn, run 06 With fill, run 07 Limits
