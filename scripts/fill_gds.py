@@ -44,6 +44,34 @@ FILL_SPACE_UM = 0.42
 TRANS_SPACE_UM = 1.0
 EDGE_UM = 0.5
 
+# Activ fill
+# The kit's front-end step is left out (see below), which leaves Activ under
+# the kit's global minimum of 35% (AFil.g). This pass fills the room that the
+# cells leave, mostly the p-well strips between rows of filler cells and the
+# margins of the core, in tiles no wider than 5 um (AFil.a) and no narrower
+# than 1 um (AFil.a1), 0.42 um apart (AFil.b). Each keep-out is the rule's
+# space to that layer (AFil.c, c1, d, e, i). The tiles keep 1.1 um from the die
+# edge, so that no neighbour's active area, poly or well can come closer than
+# the largest of these spaces, and stay out of the memories.
+ACTIV_FILL = (1, 22)
+ACTIV_KEEP_OUT_UM = [
+    ((1, 0), 0.42),
+    ((1, 2), 0.42),
+    ((1, 20), 0.42),
+    ((1, 22), 0.42),
+    ((1, 23), 0.0),
+    ((5, 0), 1.1),
+    ((6, 0), 1.1),
+    ((31, 0), 1.0),
+    ((32, 0), 1.0),
+    ((26, 0), 1.0),
+    ((46, 21), 1.5),
+]
+ACTIV_TILE_UM = 4.5
+ACTIV_MIN_WIDTH_UM = 1.0
+ACTIV_EDGE_UM = 1.1
+STANDARD_CELL_PREFIX = "sg13g2_"
+
 
 def fill_tool(kit_root):
     """The kit's fill script and the environment it needs."""
@@ -96,12 +124,54 @@ def dense_fill(layout, top, name, kit_fill, inner):
     return db.Region(holder.shapes(target))
 
 
+def activ_fill(layout, top, die):
+    """Fill the room between cells and macros with Activ tiles: a region."""
+    dbu = layout.dbu
+    keep = db.Region()
+    for (number, datatype), space_um in ACTIV_KEEP_OUT_UM:
+        index = layout.find_layer(number, datatype)
+        if index is None:
+            continue
+        region = db.Region(top.begin_shapes_rec(index))
+        region.merge()
+        keep += region.sized(int(round(space_um / dbu)))
+    for instance in top.each_inst():
+        if not instance.cell.name.startswith(STANDARD_CELL_PREFIX):
+            keep.insert(instance.bbox())
+    keep.merge()
+    edge = int(round(ACTIV_EDGE_UM / dbu))
+    room = db.Region(die.enlarged(-edge, -edge)) - keep
+
+    # Cut the room into tiles along lanes of the minimum space
+    space = int(round(FILL_SPACE_UM / dbu))
+    pitch = int(round(ACTIV_TILE_UM / dbu)) + space
+    lanes = db.Region()
+    for x in range(die.left + pitch - space, die.right, pitch):
+        lanes.insert(db.Box(x, die.bottom, x + space, die.top))
+    for y in range(die.bottom + pitch - space, die.top, pitch):
+        lanes.insert(db.Box(die.left, y, die.right, y + space))
+    tiles = room - lanes
+
+    # Drop what is narrower than the minimum width
+    half = int(round(ACTIV_MIN_WIDTH_UM / 2 / dbu))
+    tiles = tiles.sized(-half).sized(half) & tiles
+    tiles.merge()
+    return tiles
+
+
 def dense_fill_file(job):
-    """Fill one layer in a worker process and write its squares to a GDS file of their own."""
+    """Fill one layer in a worker process and write its shapes to a GDS file of their own."""
     gds, top_name, name, kit_gds, inner_box, path = job
     layout = db.Layout()
     layout.read(gds)
     top = layout.cell(top_name)
+    if name == "Activ":
+        tiles = activ_fill(layout, top, top.bbox())
+        result = db.Layout()
+        result.dbu = layout.dbu
+        result.create_cell(top_name).shapes(result.layer(*ACTIV_FILL)).insert(tiles)
+        result.write(path)
+        return name, path
     kit = db.Layout()
     kit.read(kit_gds)
     index = kit.find_layer(*FILL_LAYERS[name])
@@ -148,8 +218,8 @@ def main():
     top.shapes(ring_layer).clear()
 
     # Run the kit's fill script
-    # Activ and GatPoly are left out, because the cells and the SRAMs already carry the front-end layers and the
-    # script's front-end step takes far longer than the metal steps.
+    # Its Activ and GatPoly step is left out, because it took far longer than the metal steps and added little
+    # Activ. Activ gets a pass of its own below.
     script, environment = fill_tool(Path(args.kit))
     filled = work / "filled.gds"
     filled.unlink(missing_ok=True)
@@ -186,19 +256,27 @@ def main():
         top.shapes(layout.layer(number, datatype)).insert(shapes[name])
     print(f"fill: dropped {shapes['TopMetal2'].count()} TopMetal2 shapes, which belong to the chip")
 
-    # Fill the rest of Metal1 to Metal5 densely, a layer to each worker
+    # Fill the rest of Metal1 to Metal5 densely, and Activ, a layer to each worker
     die_area = die.area()
     inner_box = die.enlarged(-edge, -edge)
     corners = (inner_box.left, inner_box.bottom, inner_box.right, inner_box.top)
-    jobs = [(args.gds, args.top, name, str(filled), corners, str(work / f"dense_{name}.gds")) for name in DENSE_LAYERS]
+    names = ["Activ"] + DENSE_LAYERS
+    jobs = [(args.gds, args.top, name, str(filled), corners, str(work / f"dense_{name}.gds")) for name in names]
     with multiprocessing.get_context("fork").Pool(len(jobs)) as pool:
         for name, path in pool.imap(dense_fill_file, jobs):
             part = db.Layout()
             part.read(path)
-            dense = db.Region(part.cell(args.top).shapes(part.find_layer(*FILL_LAYERS[name])))
-            top.shapes(layout.layer(*FILL_LAYERS[name])).insert(dense)
-            print(f"fill: {name} kit fill {shapes[name].area() / die_area:6.1%} of the die, "
-                  f"second pass {dense.count()} squares, {dense.area() / die_area:6.1%}", flush=True)
+            layer = ACTIV_FILL if name == "Activ" else FILL_LAYERS[name]
+            dense = db.Region(part.cell(args.top).shapes(part.find_layer(*layer)))
+            top.shapes(layout.layer(*layer)).insert(dense)
+            if name == "Activ":
+                drawn = db.Region(top.begin_shapes_rec(layout.find_layer(1, 0)))
+                drawn.merge()
+                print(f"fill: Activ drawn {drawn.area() / die_area:6.1%} of the die, "
+                      f"fill {dense.count()} tiles, {dense.area() / die_area:6.1%}", flush=True)
+            else:
+                print(f"fill: {name} kit fill {shapes[name].area() / die_area:6.1%} of the die, "
+                      f"second pass {dense.count()} squares, {dense.area() / die_area:6.1%}", flush=True)
 
     layout.write(args.out)
     print(f"fill: wrote {args.out}")
