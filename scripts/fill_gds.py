@@ -135,14 +135,21 @@ def activ_fill(layout, top, die):
         region = db.Region(top.begin_shapes_rec(index))
         region.merge()
         keep += region.sized(int(round(space_um / dbu)))
+    # Keep out of the memories: instances that carry Activ and are not standard cells
+    activ = layout.find_layer(1, 0)
     for instance in top.each_inst():
-        if not instance.cell.name.startswith(STANDARD_CELL_PREFIX):
+        cell = instance.cell
+        if not cell.name.startswith(STANDARD_CELL_PREFIX) and not cell.bbox_per_layer(activ).empty():
             keep.insert(instance.bbox())
     keep.merge()
     edge = int(round(ACTIV_EDGE_UM / dbu))
     room = db.Region(die.enlarged(-edge, -edge)) - keep
 
-    # Cut the room into tiles along lanes of the minimum space
+    return activ_tiles(room, die, dbu)
+
+
+def activ_tiles(room, die, dbu):
+    """Cut the room into tiles along lanes of the minimum space: a region."""
     space = int(round(FILL_SPACE_UM / dbu))
     pitch = int(round(ACTIV_TILE_UM / dbu)) + space
     lanes = db.Region()
