@@ -143,10 +143,11 @@ that covers it.
      - The block owns Metal1 to Metal5 and TopMetal1 but carried no fill, and
        the kit's density rules had never run on it.
      - serious
-     - The kit's fill script fills the metal layers and TopMetal1, and a
-       second pass fills the room it leaves on Metal1 to Metal5. Sign-off
-       runs the density rules. TopMetal2 is left to the chip.
-     - run 07, sign-off ``drc`` with density; ``make chip-layers-check``
+     - The kit's fill script fills the metal layers and TopMetal1, a second
+       pass fills the room it leaves on Metal1 to Metal5, and Activ fill
+       tiles bring Activ to 36.1%. Sign-off runs the density rules. TopMetal2
+       is left to the chip.
+     - run 11, sign-off ``drc`` with density; ``make chip-layers-check``
    * - RV-3
      - 47,017 placed instances against 38,396 synthesized cells and a plan of
        about 32,000, with no account of where the difference comes from.
