@@ -1,11 +1,14 @@
 Rouen-CHE release 1.0 notes
 ===========================
 
-Release 1.0 of `rouen_che` is the layout that commit 23f5948 builds, the same
-as run 07's. It was rebuilt from a clean checkout into an empty build folder
-and judged by ``make signoff SIGNOFF_FLAGS=--release`` (run 10,
-runs/10-release-1.0.rst). Commits after 23f5948 change documents, comments
-and run records only.
+Release 1.0 of `rouen_che` is the layout that commit d0f7134 builds: run
+07's placement and routing, with the block's fill, Activ fill tiles included.
+It was rebuilt from a clean checkout into an empty build folder and judged by
+``make signoff SIGNOFF_FLAGS=--release`` (run 12, runs/12-release-1.0.rst).
+Commits after d0f7134 change documents and run records only. A first release
+run on commit 23f5948 (run 10) failed on the global Activ and TopMetal2
+density rules. The Activ fill closes the first of them, and the layout is
+otherwise unchanged.
 
 Views
 -----
@@ -25,15 +28,15 @@ View                            Committed    SHA-256
 ``rouen_che_func.sdc``          yes          0aaf80553b55f3349d0640985ec69161acad3e57ea86cf5f078894b890821f48
 ``rouen_che_shift.sdc``         yes          9366b80e14ddbfd90d18304c4fa901780a1258d649e18fdc8e96ed4502cbb7c2
 ``rouen_che.v``                 no           a9b748c9ce5892c58875ebf56b7d90e599ce1e34bd53ed63163f33966d34552f
-``rouen_che.gds``               no           1ef42068ce17c8452e4a078d22e8d232db7674297dc821b375801ee5c68f9ff0
+``rouen_che.gds``               no           5f148d1a45ebe2ae2e32819cac9799d01ea07f7255d92bb53948e61a0131c86d
 =============================== ============ =================================================================
 
 The GDS checksum is that of the release run's file. A rebuild does not
 reproduce the GDS byte for byte, because the GDS writer stamps the time of
 writing into the file's header. Its contents do repeat: the release run's GDS
-and run 07's compare equal cell by cell and shape by shape, and their DEF and
-netlist are equal byte for byte. The SPEF files of each corner repeat byte for
-byte too.
+and run 11's compare equal cell by cell and shape by shape, and their DEF,
+netlist and SPEF files are equal byte for byte. The other views equal those
+of run 10, because the layout did not change.
 
 Rebuilding the views
 --------------------
@@ -53,9 +56,9 @@ Timing in both modes at the slow, typical and fast corners with extracted
 parasitics, the port budgets, the tester budget in shift, clocks, skew,
 electrical limits, crossings, equivalence, the testbench on RTL and netlists,
 coverage and mutants, placement, routing, antennas, the power grid and IR
-drop, LVS, and DRC with every metal density rule. The own checks (scan shift
-through every chain, reset, skew, ``stall_fanout``, chip layers) pass, and
-each refuses its planted fault.
+drop, LVS, and DRC with the Activ, GatPoly and metal density rules. The own
+checks (scan shift through every chain, reset, skew, ``stall_fanout``, chip
+layers) pass, and each refuses its planted fault.
 
 What is open
 ------------
@@ -69,10 +72,6 @@ TopMetal2 density       The kit's global minimum of 25% applies to the chip's
                         and fill meet the rule. The sign-off command holds the
                         block to it regardless, which is listed against the
                         command.
-Activ density           32.5% against the kit's global minimum of 35%. The
-(``AFil.g``)            kit's Activ fill step added 1.4 points and is not run.
-                        4.4% of the die is left for a second Activ pass, which
-                        is not written yet.
 memory test             The SRAMs have no test access from the ports, so only
                         a functional test is possible (specification, Memory
                         test).
@@ -82,6 +81,6 @@ mutants                 Four mutants survive, for the reasons in the README.
 ======================= =======================================================
 
 Because the release bars allow no open item, the release run's verdict is
-not SIGNOFF PASS, and the block is not signed off.
-The release run ended in SIGNOFF FAIL on those two density rules alone, with
-every other check passed and every figure within the record bar.
+not SIGNOFF PASS, and the block is not signed off. The release run ended in
+SIGNOFF FAIL on the TopMetal2 density rule alone, with every other check
+passed and every figure within the record bar.

@@ -18,6 +18,7 @@ Run Commit   Stage reached             WNS     TNS     Hold   Overflow DRC  Core
 07  410cdf7  sign-off, SIGNOFF OPEN    +0.492  0.000   +0.096 0        2    2186 x 1448
 10  23f5948  release, SIGNOFF FAIL     +0.492  0.000   +0.096 0        2    2186 x 1448
 11  d0f7134  sign-off, SIGNOFF OPEN    +0.492  0.000   +0.096 0        1    2186 x 1448
+12  d0f7134  release, SIGNOFF FAIL     +0.492  0.000   +0.096 0        1    2186 x 1448
 === ======== ========================= ======= ======= ====== ======== ==== ================
 
 Run 07's DRC count is the two global density rules that ``signoff/pending``
@@ -25,9 +26,10 @@ listed then. Its timing and crossings were renewed on commit 0eaa022, with the
 same layout. Run 10 is the first release run, which rebuilt run 07's layout and
 failed the release bars on the same two rules alone. Run 11 adds the Activ
 fill to the same layout, and its DRC count is the TopMetal2 rule alone, which
-is listed against the sign-off command. Runs 08 and 09 are analyses of run
+is listed against the sign-off command. Run 12 is the release run of the same
+commit, which failed the release bars on that rule alone. Runs 08 and 09 are analyses of run
 07's layout (floorplan views, and power by operating phase), and
-doc/retiming.rst analyses its MAC pipelines. Runs 10 and 11 rebuild that
+doc/retiming.rst analyses its MAC pipelines. Runs 10 to 12 rebuild that
 layout byte for byte, so the analyses hold for them too.
 
 Hold before the clock tree is not meaningful; it is listed for completeness.
