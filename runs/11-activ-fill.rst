@@ -87,3 +87,8 @@ GatPoly fill is not drawn, since GatPoly already meets its minimum. The Activ
 tiles were checked against ``AFil.a``, ``AFil.a1`` and ``AFil.b`` only by the
 kit's extra rules in this run, and a release run of this size leaves those
 rules out.
+
+The tiles are 0.42 um apart, the space that the kit's extra rules check for
+``AFil.b``. The kit's technology settings for its fill script list 1.0 um
+under the same rule name. This was not settled against the kit's layout rules
+document, and the tiles were not tried at 1.0 um.
