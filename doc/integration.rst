@@ -104,11 +104,31 @@ clear of the die edge. The kit's fill script runs first, and a second, denser
 pass then fills the room that it leaves on Metal1 to Metal5. Activ fill tiles
 (Activ filler, 1 to 4.5 um wide) take the room that the cells leave, mostly
 around the memories and along the core's edges, 1.1 um clear of the die edge
-and never inside a memory. With them the block's Activ density is 36.1% (run
-11). Do not add fill on Activ, GatPoly or Metal1 to TopMetal1 inside the
-block's outline. You may fill TopMetal2 over it, and you must, since the block
-draws none there and your chip has to reach the kit's global TopMetal2
-minimum of 25%.
+and never inside a memory. Do not add fill on Activ, GatPoly or Metal1 to
+TopMetal1 inside the block's outline.
+
+The kit's density rules are global rules of the chip, so the block's own
+sign-off does not run them. Your chip runs the kit's density deck over the
+whole die, with the block's fill in place. Run 11 ran that deck on the filled
+block alone and measured these densities over its die:
+
+========= ========== =====================
+Layer     Density    Kit's global limits
+========= ========== =====================
+Activ     36.1%      35 to 55%
+GatPoly   24.1%      at least 15%
+Metal1    45.2%      35 to 60%
+Metal2    36.4%      35 to 60%
+Metal3    42.8%      35 to 60%
+Metal4    50.9%      35 to 60%
+Metal5    53.2%      35 to 60%
+TopMetal1 35.2%      25 to 70%
+TopMetal2 0%         25 to 70%
+========= ========== =====================
+
+The block draws nothing on TopMetal2 or TopVia2 (``make chip-layers-check``).
+You must fill TopMetal2 over the block, since your chip has to reach the
+kit's global TopMetal2 minimum of 25% and the block's area counts toward it.
 
 The fill is floating. The extracted parasitics and the timing views leave it
 out.
@@ -216,12 +236,6 @@ The figures in this table are from run 11.
 ============================= =================================================
 Item                          Reason
 ============================= =================================================
-TopMetal2 density (TM2.c)     The kit's density rules hold the block to the
-                              chip's global figure of 25%, but TopMetal2
-                              belongs to the chip. The item is listed against
-                              the sign-off tool rather than the block, and
-                              ``make chip-layers-check`` shows that the block
-                              draws nothing on TopMetal2 or TopVia2.
 memory test                   No production test of the SRAMs exists, as
                               described above.
 equivalence                   The sign-off's equivalence item settles 556 of

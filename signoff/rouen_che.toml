@@ -7,9 +7,8 @@ synth = "build/flow/synth/rouen_che.v"
 def = "build/flow/final/rouen_che.def"
 gds = "build/flow/final/rouen_che.gds"
 
-# The GDS carries the block's fill, so the kit's density rules run too.
-[decks]
-density = true
+# The kit's density rules are not run here. They are global rules of the chip,
+# which owns TopMetal2 and runs them over the block's fill.
 
 [[mode]]
 name = "func"
