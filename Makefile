@@ -26,6 +26,7 @@ include flow/checks.mk
 include flow/power.mk
 include flow/retiming.mk
 include flow/pictures.mk
+include flow/fill_timing.mk
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
