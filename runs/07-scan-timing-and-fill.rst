@@ -95,8 +95,44 @@ DRC, LVS, routing, antennas     clean, density not run clean but two global
 The worst setup path is now sample bank 1's read into its data-out register
 (``u_sample_mem.u_smp_bank1.u_macro/A_DOUT[47]``, +0.492 ns). The worst hold
 path, in both modes at the fast corner, is ``u_jd_port.corr_dout_q[18]`` to
-the scan input of ``u_matrix.row_low[8][10]`` (+0.096 ns). The static IR drop rose from 0.034% to 0.050%. Its cause was not traced,
-and it stays far within the 3% limit.
+the scan input of ``u_matrix.row_low[8][10]`` (+0.096 ns).
+
+Static IR drop
+--------------
+
+The static IR drop rose from 0.034% to 0.050% on the same grid. The cause was
+traced later, on commit d67a6f4. Run 06's layout was rebuilt from commit
+4286cd3, and ``signoff run --only power,ir`` (sign-off 1.6d) ran on it and on
+run 07's layout, which runs 10 to 12 rebuild byte for byte. Both gave their
+recorded figures again, so the analysis' settings have not changed the
+result. The two DEFs have the same power stripes, and total power differs by
+0.1%:
+
+================================= ===================== =====================
+Figure                            run 06                run 07
+================================= ===================== =====================
+total power, workload             20.65 mW              20.67 mW
+worst VDD drop                    0.397 mV at           0.596 mV at
+                                  (1002, 106) um        ``clkbuf_0_clk_core``
+                                                        (16, 651) um
+worst VSS drop                    0.410 mV at           0.438 mV at
+                                  (807, 110) um         (910, 110) um
+``clkbuf_0_clk_core`` position    (57.6, 839.2) um      (13.0, 650.2) um
+``clkbuf_0_clk_core`` power       28.0 uW               29.8 uW
+``clkbuf_0_clk_core`` VDD drop    0.159 mV              0.596 mV
+worst VDD drop east of x = 75 um  0.397 mV              0.397 mV
+================================= ===================== =====================
+
+The rise is the root buffer of the core clock tree (``sg13g2_buf_8``), which
+draws about 25 uA, a little less than the largest buffers of the tree. In run
+06 the tree builder placed it about 20 um west of the first TopMetal1 stripe
+(x = 77.9 um). In run 07 the tree was built anew after the changed scan
+constraints and hold margins, and the buffer stands 1 um from the die's west
+edge, about 65 um from that stripe, so its current reaches the grid along the
+Metal1 rails and the Metal5 stripes alone. Away from that strip the worst VDD drop is 0.397 mV in both
+runs. The VSS figure rose by 7% with small moves of the south flops. Neither
+activity, power per instance, the grid nor the analysis changed. The drop
+stays far within the 3% limit, so the buffer was left where it is.
 
 The own checks passed on the same layout: scan shift through 8 chains of
 1,030 to 1,031 flops, every control output known after both resets on the RTL
