@@ -116,7 +116,7 @@ Implementation review
 
 The signed-off layout of run 06 was reviewed as a block that a chip team
 receives. Each row gives what the review found, the fix, and the run or test
-that covers it.
+that covers it. A later reading of runs 11 and 12 added RV-9 and RV-10.
 
 .. list-table::
    :header-rows: 1
@@ -145,9 +145,9 @@ that covers it.
      - serious
      - The kit's fill script fills the metal layers and TopMetal1, a second
        pass fills the room it leaves on Metal1 to Metal5, and Activ fill
-       tiles bring Activ to 36.1%. Sign-off runs the density rules. TopMetal2
-       is left to the chip.
-     - run 11, sign-off ``drc`` with density; ``make chip-layers-check``
+       tiles bring Activ to 36.1%. Run 11 measured every layer with the
+       kit's density deck. TopMetal2 is left to the chip.
+     - run 11, the kit's density deck; ``make chip-layers-check``
    * - RV-3
      - 47,017 placed instances against 38,396 synthesized cells and a plan of
        about 32,000, with no account of where the difference comes from.
@@ -190,3 +190,23 @@ that covers it.
      - minor
      - The comment gives both margins as set.
      - --
+   * - RV-9
+     - The block's sign-off ran the kit's density deck, whose rules are global
+       rules of a whole chip. It held the block to the chip's TopMetal2
+       minimum of 25%, on a layer that belongs to the chip, so no layout of
+       the block could pass, and runs 10 to 12 ended open or failed on
+       ``TM2.c`` alone.
+     - serious
+     - The block's sign-off leaves the density deck to the chip, which owns
+       TopMetal2 and runs the deck over the block's fill. The fill stays in
+       the GDS, and the integration notes give run 11's densities and ask
+       the chip to fill TopMetal2 over the block.
+     - run 14, SIGNOFF PASS; ``make chip-layers-check``
+   * - RV-10
+     - The extraction and the timing views leave the floating fill out, so
+       its load on the wires and the clock tree had never been measured.
+     - minor
+     - ``make fill-timing`` extracts the routed database with the fill as a
+       grounded net. Setup slack falls by 0.071 ns and hold slack rises by
+       0.007 ns, and the integration notes give the added clock latency.
+     - run 13

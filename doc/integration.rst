@@ -4,8 +4,10 @@ Rouen-CHE integration notes
 `rouen_che` is delivered as one flat hard macro. This document tells you what
 the chip needs to place, power, clock, test and time it. The ports and their
 behaviour are in the interface document (Rouen-CHE interface). The figures
-below come from run 11, the layout built on commit d0f7134. It equals run
-07's layout, with Activ fill added to the GDS.
+below come from run 14, the signed-off layout, which the release run (run
+15) rebuilt from commit 37c82c6. It equals run 07's layout, with Activ fill
+added to the GDS. The densities come from run 11, on the same layout and
+fill.
 
 Views
 -----
@@ -42,7 +44,7 @@ committed. The release notes give the GDS checksum.
 Pins
 ----
 
-In run 11 the die is 2,206.56 x 1,470.42 um, with the long side south, and
+In run 14 the die is 2,206.56 x 1,470.42 um, with the long side south, and
 signals use Metal2 to Metal5 inside it. The south pins sit between the two
 sample banks in the receive spine's order. They are 145 pins on Metal2,
 0.3 x 1.0 um at the die edge, on a pitch of 3.84 um, with centres from
@@ -61,7 +63,7 @@ Group, west to east                         Pins    First centre (um)
 =========================================== ======= ====================
 
 Every other port leaves the west edge on Metal3, with pins of 1.0 x 0.3 um.
-In run 11 they are 123 pins on a pitch of 5.04 um, from y = 1,249.08 um for
+In run 14 they are 123 pins on a pitch of 5.04 um, from y = 1,249.08 um for
 ``reg_req`` down to y = 634.20 um for ``scan_out[0]``, with ``clk_core`` at
 y = 735.00 um near the middle of the edge. Buses run from the most significant
 bit down:
@@ -81,7 +83,7 @@ Power
 -----
 
 The block's grid ends on TopMetal1, whose north-south straps are the supply
-pins ``VDD`` and ``VSS``. In run 11 each net has 29 straps, 4.0 um wide on a
+pins ``VDD`` and ``VSS``. In run 14 each net has 29 straps, 4.0 um wide on a
 pitch of 75.6 um, running from about y = 10.7 um to y = 1,459.7 um. The first
 ``VSS`` strap is centred at x = 40.08 um, 30.0 um east of the core's west edge,
 and the first ``VDD`` strap at x = 77.88 um, so the two nets alternate every
@@ -92,7 +94,9 @@ TopVia2. Run your TopMetal2 grid east-west across the block and join it with
 TopVia2 onto the block's straps wherever your TopMetal2 straps cross them.
 
 The block's own static IR drop, with the supply fed at its TopMetal1 pins, is
-0.050% (0.60 mV) in run 11, against the limit of 3% per rail. In a hierarchy
+0.050% (0.60 mV) in run 14, against the limit of 3% per rail. The worst
+point is the root buffer of the core clock tree, 1 um from the west edge and
+65 um from the first ``VDD`` strap. In a hierarchy
 the drops add, so your grid may take the rest of the 3%, about 2.95%, and you
 must keep the sum within 3%.
 
@@ -131,7 +135,14 @@ You must fill TopMetal2 over the block, since your chip has to reach the
 kit's global TopMetal2 minimum of 25% and the block's area counts toward it.
 
 The fill is floating. The extracted parasitics and the timing views leave it
-out.
+out. Run 13 measured its effect with the metal fill in the extraction as a
+grounded net, which bounds the effect from above. At the slow corner the core
+clock arrives about 0.2 ns later at the registers and memories, and the worst
+setup slack falls by 0.071 ns, to an estimated +0.421 ns at sign-off. Worst
+hold slack at the fast corner rises by 0.007 ns, and no slew, capacitance or
+fanout limit is broken. The skew stays within 0.33 ns. Allow for up to 0.23 ns
+more clock latency at the slow corner, and 0.08 ns at the fast corner, than
+the timing views give, when you balance your clock tree against the block.
 
 Clocks and resets
 -----------------
@@ -172,7 +183,7 @@ register port out                                clk_reg  15.4     0.0
 ================================================ ======== ======== ========
 
 The Liberty views carry the block's clock insertion delay in their arcs. In
-run 11 the mean clock arrival at the registers is 1.843 ns slow and 0.786 ns
+run 14 the mean clock arrival at the registers is 1.843 ns slow and 0.786 ns
 fast for ``clk_core``, and 0.390 ns slow and 0.164 ns fast for ``clk_reg``.
 Balance your clock tree to the block's clock pins with that insertion delay,
 so that your registers at the block's ports see the same edge as the block's
@@ -182,14 +193,14 @@ The path group ``stall_fanout`` holds the stall and run enables, from the
 registers ``stall_q`` of ``u_sample_mem`` and ``run_q`` of ``u_correlator``, to
 every lane, ring and data-out clock gate, and the sample word into each lane
 quad's distribution registers. It is internal, so the chip needs nothing for it, but
-it is reported as a group of its own. In run 11 its slack is +4.255 ns setup
+it is reported as a group of its own. In run 14 its slack is +4.255 ns setup
 and +0.311 ns hold slow, and +6.551 ns setup and +0.103 ns hold fast.
 
 Scan test
 ---------
 
 The block has eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. In
-run 11 they hold 1,030 to 1,031 flops each. One chain (chain 6 in that run)
+run 14 they hold 1,030 to 1,031 flops each. One chain (chain 6 in that run)
 starts with the 90 ``clk_reg`` flops and passes into ``clk_core`` flops through
 one lockup latch (``sg13g2_dllrq_1``), which holds the last ``clk_reg`` bit for
 half a cycle.
@@ -231,7 +242,7 @@ specification, Memory test).
 Open items
 ----------
 
-The figures in this table are from run 11.
+The figures in this table are from run 14.
 
 ============================= =================================================
 Item                          Reason

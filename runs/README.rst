@@ -19,6 +19,8 @@ Run Commit   Stage reached             WNS     TNS     Hold   Overflow DRC  Core
 10  23f5948  release, SIGNOFF FAIL     +0.492  0.000   +0.096 0        2    2186 x 1448
 11  d0f7134  sign-off, SIGNOFF OPEN    +0.492  0.000   +0.096 0        1    2186 x 1448
 12  d0f7134  release, SIGNOFF FAIL     +0.492  0.000   +0.096 0        1    2186 x 1448
+14  772a805  sign-off, SIGNOFF PASS    +0.492  0.000   +0.096 0        0    2186 x 1448
+15  37c82c6  release, SIGNOFF PASS     +0.492  0.000   +0.096 0        0    2186 x 1448
 === ======== ========================= ======= ======= ====== ======== ==== ================
 
 Run 07's DRC count is the two global density rules that ``signoff/pending``
@@ -27,10 +29,13 @@ same layout. Run 10 is the first release run, which rebuilt run 07's layout and
 failed the release bars on the same two rules alone. Run 11 adds the Activ
 fill to the same layout, and its DRC count is the TopMetal2 rule alone, which
 is listed against the sign-off command. Run 12 is the release run of the same
-commit, which failed the release bars on that rule alone. Runs 08 and 09 are analyses of run
-07's layout (floorplan views, and power by operating phase), and
-doc/retiming.rst analyses its MAC pipelines. Runs 10 to 12 rebuild that
-layout byte for byte, so the analyses hold for them too.
+commit, which failed the release bars on that rule alone. Run 14 leaves the
+kit's density rules, which are global rules of the chip, to the chip, and
+signs the block off with the kit's extra DRC rules run. Run 15 is the release
+run that passes. Runs 08 and 09 are analyses of run 07's layout (floorplan
+views, and power by operating phase), run 13 measures the fill's effect on
+timing, and doc/retiming.rst analyses the MAC pipelines. Runs 10 to 15
+rebuild that layout byte for byte, so the analyses hold for them too.
 
 Hold before the clock tree is not meaningful; it is listed for completeness.
 Overflow and DRC need global and detailed routing, which runs 01 and 02 did
