@@ -140,9 +140,10 @@ grounded net, which bounds the effect from above. At the slow corner the core
 clock arrives about 0.2 ns later at the registers and memories, and the worst
 setup slack falls by 0.071 ns, to an estimated +0.421 ns at sign-off. Worst
 hold slack at the fast corner rises by 0.007 ns, and no slew, capacitance or
-fanout limit is broken. The skew stays within 0.33 ns. Allow for up to 0.23 ns
-more clock latency at the slow corner, and 0.08 ns at the fast corner, than
-the timing views give, when you balance your clock tree against the block.
+fanout limit is broken. The core skew falls slightly, to 0.325 ns. Allow for
+up to 0.23 ns more clock latency at the slow corner, and 0.08 ns at the fast
+corner, than the timing views give, when you balance your clock tree against
+the block.
 
 Clocks and resets
 -----------------
