@@ -17,6 +17,10 @@ same corner scaling as the routed stage. The flow's timer reads the DEF and
 the two SPEF files, once with and once without the fill, with the sign-off
 constraints of each mode in a session of its own, both corners loaded.
 
+Both steps stop rather than measure nothing. Given the unfilled GDS, the
+listing step ends with ``has no Metal1 fill (8/22)``, and the extraction
+refuses a list written in other units than the database's.
+
 The extractor treats the fill as ground, so each wire beside a fill shape
 sees its whole coupling to it as load. Floating fill in series with the
 other side's coupling loads a wire less, so the figures with fill are an
