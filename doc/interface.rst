@@ -242,7 +242,7 @@ Register map
 ~~~~~~~~~~~~
 
 Addresses are 32-bit word addresses. Every register is zero after
-``rst_core_n``. Unmapped addresses read as zero, ignore writes and are
+``rst_core_n``, but MBIST_CTRL.SELECT, which is 0x3F. Unmapped addresses read as zero, ignore writes and are
 acknowledged as usual.
 
 =============== ============ ====== ==========================================================================
@@ -252,7 +252,7 @@ Address         Name         Access Fields
 0x0001          CTRL         RW     0: DRX, write 1 to request DRX entry; reads 1 until the request is taken
 0x0002          STATUS       RO     2:0 state (0 IDLE, 1 DRX, 2 WAKE, 3 WARM, 4 LIVE); 4 set complete;
                                     5 matrix ready; 11:8 slot index; 15:12 full buffers; 21:16 ``LANES``
-0x0003          FLAGS        W1C    0 WINDOW_DROPPED; 1 SET_OVERRUN; 2 SET_LATE
+0x0003          FLAGS        W1C    0 WINDOW_DROPPED; 1 SET_OVERRUN; 2 SET_LATE; 3 MBIST_REFUSED (release 1.1)
 0x0004          WINDOW       RW     9:0 OFFSET
 0x0005          SHIFTS       RW     3:0 CR (combined responses); 12:8 BLOCK (correlation blocks)
 0x0006          CODES        RW     3:0 K-1, the number of codes less one
@@ -261,6 +261,11 @@ Address         Name         Access Fields
 0x0010 - 0x0017 MIDAMBLE     RW     register i, bits 2j+1:2j: chip 16i+j of the basic midamble, as ``j**c``
 0x0020 - 0x002F CODE         RW     register k, bits 2q+1:2q: chip q of code k, as ``j**c``
 0x0030 - 0x003F WSTART       RW     register k, 6:0: channel-window start of code k, taps after ``t*``
+0x0040          MBIST_CTRL   RW     release 1.1: 0 START, write 1 to start the memory test, reads 0;
+                                    13:8 SELECT, one bit per SRAM, 0x3F after reset
+0x0041          MBIST_STATUS RO     release 1.1: 0 BUSY; 1 DONE; 13:8 FAIL, one bit per SRAM
+0x0048 - 0x004D MBIST_FAIL   RO     release 1.1, register n for SRAM n: 31 FAIL; 18:16 background;
+                                    14:12 element; 8:0 address, of the first failing read
 =============== ============ ====== ==========================================================================
 
 A write takes effect at the core's access edge. You can write the tables in
@@ -272,3 +277,49 @@ A DRX request is taken in IDLE at once, and in LIVE at the first cycle in
 which the engine is idle (waiting for a window or for the matrix memories). It
 is held in WAKE and WARM until live entry. In DRX a request is taken at once
 and restarts the capture.
+
+Memory test registers
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds a memory test of the six SRAMs (specification, Memory
+built-in self-test). The SRAMs are numbered 0 and 1 for the sample banks, 2
+and 3 for the impulse-response banks, 4 for the combined memory and 5 for the
+correlation memory. To run the test after reset:
+
+#. Write MBIST_CTRL with START = 1 and SELECT set to the SRAMs to test
+   (0x3F01 for all six).
+#. Read MBIST_STATUS until DONE is 1. BUSY is high for 35,846 core cycles,
+   0.292 ms at 122.88 MHz.
+#. Read the FAIL bits of MBIST_STATUS. For each SRAM whose bit is set,
+   MBIST_FAIL gives the address, element (1 to 5, for M1 to M5) and
+   background (0 to 6) of its first failing read.
+
+A write to MBIST_CTRL takes SELECT whenever the test is not busy. START is
+taken only in IDLE and while the test is not busy. The other cases are:
+
+=========================================== ======================================================
+Event                                       Outcome
+=========================================== ======================================================
+START written in IDLE, not busy             the test runs on the selected SRAMs; BUSY, then DONE
+                                            with one FAIL bit per selected SRAM; a START with no
+                                            SRAM selected runs for the same time and tests none
+START written outside IDLE, or while busy   ignored, and FLAGS.MBIST_REFUSED is set; SELECT is
+                                            taken if the test is not busy
+any MBIST_CTRL write while busy             ignored
+CTRL.DRX written 1 while busy               ignored, and FLAGS.MBIST_REFUSED is set; CTRL.DRX
+                                            reads 0
+sample words and strobes while busy         ignored, as in IDLE
+JD port while busy                          ``jd_matrix_ready`` and ``jd_ready`` stay low, as in
+                                            IDLE
+other register writes while busy            carried out as in IDLE
+``rst_core_n`` while busy                   the test stops; every memory-test register clears, and
+                                            the test pins return to idle at once
+``rst_reg_n`` alone while busy              the test runs on; you read its result once the
+                                            register side has left reset
+both resets together while busy             as for ``rst_core_n``
+=========================================== ======================================================
+
+DONE, the FAIL bits and the MBIST_FAIL registers hold until the next START
+that is taken or the next core reset. The memories' contents after a test are
+undefined for the function, which writes every word before it reads it, so a
+warm-up after a test gives the same results as one after reset.

@@ -335,20 +335,209 @@ period.
 Memory test
 ~~~~~~~~~~~
 
-The six SRAMs have no test access from the block's ports. Their BIST ports
-are tied off in the wrappers, and scan sees each SRAM as a black box, so the
-ATPG patterns neither write nor read the arrays. The logic in their shadow is
-small, because each SRAM's data out goes straight into a pin-edge register
-and its address, data and enables come from registers. The paths from those
-registers into the SRAM pins are not observed by scan.
+In release 1.0 the six SRAMs have no test access from the block's ports.
+Their BIST ports are tied off in the wrappers, and scan sees each SRAM as a
+black box. At chip test you can only reach the arrays through the function:
+load the registers, drive a known warm-up through the sample port, and
+compare the timing correction and the matrix set with the reference model's.
+That run reaches only the words that a warm-up uses, with data set by the
+channel. Release 1.1 adds the memory built-in self-test described in the
+next section, as a functional change to the 1.0 layout.
 
-The memories can only be tested through the function. At chip test, load the
-midamble, code and control registers, drive a known warm-up of four slots
-through the sample port, and compare the timing correction and the matrix set
-read at the JD port with the reference model's. That run reaches only the
-words that a warm-up uses (a sample bank holds two 208-word windows in its
-512 words), with data patterns set by the channel rather than by a march
-algorithm. A production memory test with a stated fault coverage is open.
+Memory built-in self-test
+-------------------------
+
+Release 1.1 tests all six SRAMs with a March C- algorithm at the core clock.
+You start the test and read its result through the register port (interface
+document, Memory test registers). Every selected SRAM runs at the same time,
+one operation a cycle, through the macro's own test port, so the functional
+pins and their nets are those of release 1.0. The test runs in ``func`` at
+122.88 MHz. There is no new mode.
+
+Algorithm
+~~~~~~~~~
+
+Each SRAM runs March C- once for each data background. "0" below is the
+background word and "1" its complement:
+
+======= ========= ============ =====================
+Element Order     Operations   Reads in the element
+======= ========= ============ =====================
+M0      up        w0           none
+M1      up        r0, w1       512
+M2      up        r1, w0       512
+M3      down      r0, w1       512
+M4      down      r1, w0       512
+M5      up        r0           512
+======= ========= ============ =====================
+
+Up runs from address 0 to 511 and down from 511 to 0. An element's two
+operations on one address take two consecutive cycles. The elements follow
+each other with no idle cycle, and so do the backgrounds, so one background
+takes 10 x 512 = 5,120 cycles.
+
+A word of width W needs log2(W) + 1 backgrounds to reach coupling faults
+between bits of one word. Background 0 is all zeros. In background b (1 to 6)
+bit i of the word is bit b-1 of the number i, which gives stripes of width
+1, 2, 4, 8, 16 and 32 bits. The 512x64 memories run backgrounds 0 to 6. The
+512x32 memory runs backgrounds 0 to 5 and keeps its test port idle, with
+``A_BIST_EN`` still high, during background 6. The whole test takes
+7 x 5,120 = 35,840 operation cycles.
+
+Fault coverage
+~~~~~~~~~~~~~~
+
+The test detects, in every word and bit of the array:
+
+- stuck-at faults;
+- transition faults, in both directions;
+- address decoder faults, where an address reaches no word, another word, or
+  several words;
+- unlinked inversion, idempotent and state coupling faults between cells of
+  different words, and, through the backgrounds, between bits of one word.
+
+It does not detect data retention faults, linked coupling faults,
+neighbourhood pattern-sensitive faults, faults in the functional input pins
+of each SRAM up to its internal test multiplexer (``A_ADDR``, ``A_DIN``,
+``A_MEN``, ``A_WEN``, ``A_REN``, ``A_BM``, ``A_CLK``), or faults in the
+bit-mask write path, since ``A_BIST_BM`` is tied to all ones and the function
+never masks a write. The data-out path from the array to ``A_DOUT`` and the
+data-out register is the one that the function uses, so it is tested.
+
+Structure
+~~~~~~~~~
+
+=================================== ===================== ========================================== ===========
+Instance                            Module                Function                                   Clock
+=================================== ===================== ========================================== ===========
+``u_mbist``                         ``che_mbist``         registers, element, background, address,   free core
+                                                          operation; registered command
+``u_sample_mem.u_smp_collar0``, 1   ``che_mbist_collar``  pin registers, compare and result of a     free core
+                                                          sample bank
+``u_ir_collar0``, ``u_ir_collar1``  ``che_mbist_collar``  the same, for an impulse-response bank     engine
+``u_jd_port.u_comb_collar``         ``che_mbist_collar``  the same, for the combined memory          free core
+``u_jd_port.u_corr_collar``         ``che_mbist_collar``  the same, 32 bits wide, for the            free core
+                                                          correlation memory
+=================================== ===================== ========================================== ===========
+
+The SRAMs are numbered 0 ``u_smp_bank0``, 1 ``u_smp_bank1``, 2 ``u_ir_bank0``,
+3 ``u_ir_bank1``, 4 ``u_comb_mem`` and 5 ``u_corr_mem`` in every register
+field.
+
+The controller sends one registered command to all six collars each cycle:
+test enable, memory enable, write, address, element, background and
+polarity. Each collar registers it once more in its pin registers, on its
+SRAM's own clock branch, and drives the macro's ``A_BIST_EN``, ``A_BIST_MEN``,
+``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR`` and ``A_BIST_DIN`` straight
+from them. It builds the data word from the background and the polarity
+itself. ``A_BIST_REN`` is the complement of ``A_BIST_WEN``, and
+``A_BIST_BM`` is tied to all ones. A collar whose SRAM is not selected keeps
+every test pin low.
+
+A read's data is compared one cycle after the macro samples the read, at the
+output of the SRAM's 1.0 data-out register, against the expected word that
+the collar rebuilds from the background and polarity, which it delays by two
+cycles with the address and element. The first mismatch sets the collar's
+sticky fail flag and holds its address, element and background. A mismatch
+never stops the test, so every SRAM is tested to the end.
+
+The impulse-response banks and their data-out registers sit on the engine
+branch, the four other SRAMs on the free core branch. The engine gate's enable
+is the OR of the sequencer's enable and the test's busy flag, so the engine
+branch runs for the whole test.
+
+Test pins
+~~~~~~~~~
+
+``A_BIST_EN`` switches the macro's internal multiplexer for the clock, the
+address, the data and the enables, and nothing times it: the Liberty view has
+no arc on it and the Verilog model no check. It therefore comes from a
+register of its own in each collar, and it changes only with both ports'
+memory enables low at the edges on either side of the change. It rises one
+cycle before the first test access and falls one cycle after the last. In
+``shift``, and whenever ``scan_mode`` is high, ``A_BIST_EN`` and
+``A_BIST_MEN`` are held low by a gate behind their registers, as the
+functional memory enables are.
+
+``A_BIST_CLK`` is joined to the very net that drives the macro's ``A_CLK``, in
+the wrapper and in the layout, where it counts in that leaf's fanout. The
+Liberty view times ``A_DOUT`` from ``A_CLK`` alone, so the read in test mode
+is timed by that arc, which holds only because both clock pins are on one
+net. A check of the layout shows that they share one net on all six macros.
+
+The macro asks for about 1.0 ns of hold at the slow corner and 0.4 ns at the
+fast corner on ``A_BIST_DIN`` and ``A_BIST_ADDR``, and 0.36 and 0.17 ns on the
+enables. The kit has no falling-edge flip-flop, so a falling-edge launch would
+need an inverted clock branch and a lockup latch in each chain. The pin
+registers therefore launch on the rising edge, like every other register, and
+hold repair puts delay cells between them and the pins. That is about 406
+data and address pins, which take about 1,000 delay cells. The pin registers
+are scan flops in the ordinary chains.
+
+Timing of a test
+~~~~~~~~~~~~~~~~
+
+Let E(s) be the core edge at which the register access that writes
+MBIST_CTRL.START is carried out.
+
+=========== ======================================================================
+Edge        Event
+=========== ======================================================================
+E(s)        the test is busy: MBIST_STATUS.BUSY reads 1, DONE and every result clear
+E(s+2)      the selected collars raise ``A_BIST_EN``; no test access yet
+E(s+4)      the macros sample the first operation (M0, background 0, address 0)
+E(s+35,843) the macros sample the last operation (M5, background 6, address 511)
+E(s+35,844) the selected collars lower ``A_BIST_EN``
+E(s+35,845) the last read's compare is made
+E(s+35,846) BUSY falls and DONE rises; the fail flags and first failing accesses are final
+=========== ======================================================================
+
+BUSY is therefore high for exactly 35,846 cycles, 0.292 ms, within the goal of
+40,000. The first failing access of a memory is the first read, in test
+order, whose data differ from the expected word in any bit.
+
+While the test is busy the sequencer stays in IDLE. A DRX request is refused
+with FLAGS.MBIST_REFUSED, so the sequencer is never changed. Sample words and
+strobes are ignored and ``jd_matrix_ready`` stays low, as in IDLE. The test
+overwrites all six memories, which IDLE leaves unused, and a warm-up after a
+completed test gives the same results, bit for bit, as one after reset.
+
+A core reset stops the test at once. Every collar register clears
+asynchronously, so ``A_BIST_EN`` may fall in the middle of an access, and the
+memories' contents are then undefined. They hold nothing that the function
+reads before writing it. A reset of the register side alone leaves the test
+running.
+
+Faults planted in verification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench's SRAM model plants one of the faults below in one SRAM, and
+the reference model gives each SRAM's result for it. A cell is a bit i of the
+word at address a. Each fault acts at the edge at which the macro samples the
+access.
+
+=============== ===================================================================
+Fault           Behaviour
+=============== ===================================================================
+stuck-at        cell (a, i) always holds the value v; writes to it are lost
+transition      cell (a, i) cannot rise from 0 to 1 (v = 1) or fall from 1 to 0
+                (v = 0); a write that would make that change leaves it as it was
+aliased         address a2 reaches the word of address a1: a write to either
+                address writes that word, a read of either reads it, and the
+                word of a2 itself is never reached
+coupling        a write that makes the aggressor cell (a1, i) rise from 0 to 1
+                then sets the victim cell (a2, j) to v, after the write; a1 and
+                a2 differ
+bit coupling    the same, with a1 = a2 and i and j different bits of one word
+last read       the last test read that the macro samples, M5 of its last
+                background at address 511, returns bit i inverted; nothing else
+                is changed. It is planted in an impulse-response bank, so that
+                the compare after the last read, on the engine branch, is tested
+=============== ===================================================================
+
+The memories start from an unknown state, so the model starts each word at
+zero and the testbench's SRAM model clears its array when the test enable
+rises.
 
 Floorplan
 ---------
