@@ -435,6 +435,192 @@ def warmup_cycles(lanes, codes):
     return phases
 
 
+# Memory test
+
+MBIST_WORDS = 512
+MBIST_SRAMS = ("u_smp_bank0", "u_smp_bank1", "u_ir_bank0", "u_ir_bank1", "u_comb_mem", "u_corr_mem")
+MBIST_WIDTHS = (64, 64, 64, 64, 64, 32)
+MBIST_BACKGROUNDS = 7
+MBIST_SELECT_ALL = 0x3F
+MBIST_DONE = 1 << 1
+
+# Element order and operations as (read, complement)
+MARCH_ELEMENTS = (
+    (True, ((False, 0),)),
+    (True, ((True, 0), (False, 1))),
+    (True, ((True, 1), (False, 0))),
+    (False, ((True, 0), (False, 1))),
+    (False, ((True, 1), (False, 0))),
+    (True, ((True, 0),)),
+)
+BACKGROUND_CYCLES = MBIST_WORDS * sum(len(operations) for _, operations in MARCH_ELEMENTS)
+
+# Edges counted from the START access, by the timing table of the specification
+FIRST_ACCESS_EDGE = 4
+COMPARE_DELAY = 2
+LAST_ACCESS_EDGE = FIRST_ACCESS_EDGE + MBIST_BACKGROUNDS * BACKGROUND_CYCLES - 1
+MBIST_BUSY_CYCLES = LAST_ACCESS_EDGE + COMPARE_DELAY + 1
+
+FAULT_NONE = 0
+FAULT_STUCK_AT = 1
+FAULT_TRANSITION = 2
+FAULT_ALIASED = 3
+FAULT_COUPLING = 4
+FAULT_BIT_COUPLING = 5
+FAULT_LAST_READ = 6
+FAULT_NAMES = ("none", "stuck-at", "transition", "aliased", "coupling", "bit coupling", "last read")
+
+
+@dataclass(frozen=True)
+class PlantedFault:
+    kind: int
+    sram: int = 0
+    a1: int = 0
+    i: int = 0
+    a2: int = 0
+    j: int = 0
+    v: int = 0
+
+    def word(self):
+        return (self.kind << 60 | self.sram << 56 | self.a1 << 47 | self.i << 41 | self.a2 << 32
+                | self.j << 26 | self.v << 25)
+
+    @classmethod
+    def from_word(cls, word):
+        if word & ((1 << 25) - 1) or word >> 64:
+            raise ValueError(f"fault word {word:x} sets bits outside its fields")
+        return cls(kind=word >> 60, sram=word >> 56 & 0xF, a1=word >> 47 & 0x1FF, i=word >> 41 & 0x3F,
+                   a2=word >> 32 & 0x1FF, j=word >> 26 & 0x3F, v=word >> 25 & 1)
+
+    def check(self):
+        if not 0 <= self.kind < len(FAULT_NAMES) or not 0 <= self.sram < len(MBIST_SRAMS):
+            raise ValueError(f"{self}: no such fault kind or SRAM")
+        width = MBIST_WIDTHS[self.sram]
+        if not (0 <= self.a1 < MBIST_WORDS and 0 <= self.a2 < MBIST_WORDS and 0 <= self.i < width
+                and 0 <= self.j < width and self.v in (0, 1)):
+            raise ValueError(f"{self}: a field is out of range for {MBIST_SRAMS[self.sram]}")
+        if self.kind in (FAULT_ALIASED, FAULT_COUPLING) and self.a1 == self.a2:
+            raise ValueError(f"{self}: a1 and a2 must differ")
+        if self.kind == FAULT_BIT_COUPLING and (self.a1 != self.a2 or self.i == self.j):
+            raise ValueError(f"{self}: a bit coupling needs a1 = a2 and two different bits")
+
+    def describe(self):
+        if self.kind == FAULT_NONE:
+            return "no fault"
+        return f"{FAULT_NAMES[self.kind]} in SRAM {self.sram} ({MBIST_SRAMS[self.sram]})"
+
+
+class SramArray:
+    """One array as the macro sees it at its sampling edges, with at most one planted fault."""
+
+    def __init__(self, width, fault=None):
+        self.width = width
+        self.fault = fault if fault is not None and fault.kind != FAULT_NONE else None
+        self.words = [0] * MBIST_WORDS
+        if self.fault and self.fault.kind == FAULT_STUCK_AT:
+            self.words[self.fault.a1] = self.fault.v << self.fault.i
+
+    def word_address(self, address):
+        if self.fault and self.fault.kind == FAULT_ALIASED and address == self.fault.a2:
+            return self.fault.a1
+        return address
+
+    def write(self, address, data):
+        fault = self.fault
+        address = self.word_address(address)
+        old = self.words[address]
+        new = data
+        if fault is None or address != fault.a1:
+            self.words[address] = new
+            return
+
+        # Keep the faulty cell, then let a rising aggressor set the victim
+        cell = 1 << fault.i
+        if fault.kind == FAULT_STUCK_AT:
+            new = new & ~cell | fault.v << fault.i
+        elif fault.kind == FAULT_TRANSITION:
+            blocked = ~old & new if fault.v else old & ~new
+            new ^= blocked & cell
+        self.words[address] = new
+        if fault.kind in (FAULT_COUPLING, FAULT_BIT_COUPLING) and ~old & new & cell:
+            victim = self.words[fault.a2] & ~(1 << fault.j)
+            self.words[fault.a2] = victim | fault.v << fault.j
+
+    def read(self, address, last=False):
+        data = self.words[self.word_address(address)]
+        if last and self.fault and self.fault.kind == FAULT_LAST_READ:
+            data ^= 1 << self.fault.i
+        return data
+
+
+@dataclass
+class MarchResult:
+    passed: bool
+    address: int = 0
+    element: int = 0
+    background: int = 0
+
+    @property
+    def fail_register(self):
+        if self.passed:
+            return 0
+        return 1 << 31 | self.background << 16 | self.element << 12 | self.address
+
+
+def background_word(background, width):
+    if background == 0:
+        return 0
+    return sum((bit >> (background - 1) & 1) << bit for bit in range(width))
+
+
+def march_test(width, fault=None):
+    """Run March C- over every background of one SRAM and return its first failing read."""
+    sram = SramArray(width, fault)
+    ones = (1 << width) - 1
+
+    # Run backgrounds 0 to log2(W)
+    backgrounds = width.bit_length()
+    failure = None
+    for background in range(backgrounds):
+        pattern = background_word(background, width)
+        for element, (up, operations) in enumerate(MARCH_ELEMENTS):
+            addresses = range(MBIST_WORDS) if up else range(MBIST_WORDS - 1, -1, -1)
+            final = background == backgrounds - 1 and element == len(MARCH_ELEMENTS) - 1
+            for address in addresses:
+                for read, complement in operations:
+                    data = pattern ^ ones if complement else pattern
+                    if not read:
+                        sram.write(address, data)
+                    elif sram.read(address, final and address == MBIST_WORDS - 1) != data and failure is None:
+                        failure = MarchResult(False, address, element, background)
+    return failure or MarchResult(True)
+
+
+@dataclass
+class MemoryTestResult:
+    fail_registers: list
+    status: int
+    busy_cycles: int
+
+
+def run_memory_test(select=MBIST_SELECT_ALL, fault=None):
+    """Run the test on the SRAMs in SELECT, with one fault planted or none."""
+    if select & ~MBIST_SELECT_ALL:
+        raise ValueError(f"SELECT {select:#x} has more than six bits")
+    if fault is not None:
+        fault.check()
+
+    registers = []
+    for sram, width in enumerate(MBIST_WIDTHS):
+        if select >> sram & 1:
+            planted = fault if fault is not None and fault.sram == sram else None
+            registers.append(march_test(width, planted).fail_register)
+        else:
+            registers.append(0)
+    fail_bits = sum(1 << sram for sram, register in enumerate(registers) if register)
+    return MemoryTestResult(registers, fail_bits << 8 | MBIST_DONE, MBIST_BUSY_CYCLES)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Print the warm-up cycle estimate for each number of lanes.")
     parser.add_argument("--codes", type=int, default=MAX_CODES, help="number of codes K")

@@ -302,6 +302,93 @@ def count_extremes(case, sets):
     return counts
 
 
+# Memory test case
+
+# Line 0 runs the test fault-free, then one fault of each kind, each in its own SRAM. Fields that a kind
+# does not use stay zero, and a bit coupling repeats a1 as a2.
+MBIST_FAULTS = [
+    model.PlantedFault(model.FAULT_NONE),
+
+    # Bit 63 held at 0 is first read wrong by the r1 of M2, so the top data bit reaches the compare
+    model.PlantedFault(model.FAULT_STUCK_AT, sram=1, a1=0x03A, i=63, v=0),
+
+    # A cell that cannot fall keeps the 1 of M1 through the w0 of M2, so the down element M3 reports it
+    model.PlantedFault(model.FAULT_TRANSITION, sram=2, a1=0x155, i=17, v=0),
+
+    # Address 0x1C7 reaches the word of 0x0C7, as if its bit 8 were lost. M1 fails at 0x1C7, which
+    # sets the top address bit of the fail register.
+    model.PlantedFault(model.FAULT_ALIASED, sram=0, a1=0x0C7, a2=0x1C7),
+
+    # With the aggressor below the victim and v = 0, only in the down element M3 has the victim been
+    # written 1 when the aggressor rises, so the r1 of M4 fails at the victim's address, 0x12B
+    model.PlantedFault(model.FAULT_COUPLING, sram=4, a1=0x0F0, i=9, a2=0x12B, j=50, v=0),
+
+    # Bits 7 and 23 share bits 0 to 3 of their numbers, so only background 5, the last one of the 32-bit
+    # memory, writes them apart. A solid background writes the victim to 1 with its aggressor and
+    # hides v = 1.
+    model.PlantedFault(model.FAULT_BIT_COUPLING, sram=5, a1=0x0B2, i=7, a2=0x0B2, j=23, v=1),
+
+    # The compare after the last read runs on the engine branch, so this fault sits in u_ir_bank1
+    model.PlantedFault(model.FAULT_LAST_READ, sram=3, i=40),
+]
+
+
+def mbist_results():
+    return [model.run_memory_test(model.MBIST_SELECT_ALL, fault) for fault in MBIST_FAULTS]
+
+
+def mbist_problems(results):
+    """Return how the fault list falls short of what the memory test case must reach."""
+    problems = []
+    planted = MBIST_FAULTS[1:]
+    if MBIST_FAULTS[0].kind != model.FAULT_NONE:
+        problems.append("line 0 is not fault-free")
+    if sorted(fault.kind for fault in planted) != list(range(1, len(model.FAULT_NAMES))):
+        problems.append("the faults are not one of each kind")
+    if len({fault.sram for fault in planted}) != len(planted):
+        problems.append("two faults share an SRAM")
+
+    for fault, result in zip(MBIST_FAULTS, results):
+        failing = [sram for sram, register in enumerate(result.fail_registers) if register]
+        wanted = [fault.sram] if fault.kind != model.FAULT_NONE else []
+        if failing != wanted:
+            problems.append(f"{fault.describe()} fails SRAMs {failing}")
+            continue
+        register = result.fail_registers[fault.sram]
+        address = register & 0x1FF
+        background = register >> 16 & 7
+        if fault.kind == model.FAULT_LAST_READ and fault.sram != 3:
+            problems.append("the last-read fault is not in u_ir_bank1")
+        if fault.kind == model.FAULT_BIT_COUPLING and background == 0:
+            problems.append("the bit coupling is found in the solid background")
+        if fault.kind == model.FAULT_COUPLING and address == 0:
+            problems.append("the coupling is found at address 0")
+    return problems
+
+
+def mbist_files(results):
+    header = HEADER_LINE.format
+    files = {
+        "faults.mem": [header(name="mbist", content="planted faults as {kind, SRAM, a1, i, a2, j, v}")]
+        + [f"{fault.word():016x}" for fault in MBIST_FAULTS],
+        "expected.mem": [header(name="mbist", content="MBIST_FAIL of SRAMs 0 to 5 for each planted fault")]
+        + [f"{register:08x}" for result in results for register in result.fail_registers],
+    }
+    return {name: "\n".join(lines) + "\n" for name, lines in files.items()}
+
+
+def mbist_report(results):
+    print(f"case mbist: {len(MBIST_FAULTS)} runs of {results[0].busy_cycles:,} busy cycles")
+    for fault, result in zip(MBIST_FAULTS, results):
+        name = model.FAULT_NAMES[fault.kind] if fault.kind != model.FAULT_NONE else "fault-free"
+        line = f"  {name}: status {result.status:04x}"
+        if fault.kind != model.FAULT_NONE:
+            register = result.fail_registers[fault.sram]
+            line += (f", {model.MBIST_SRAMS[fault.sram]} fails first at address {register & 0x1FF:#05x}, "
+                     f"M{register >> 12 & 7}, background {register >> 16 & 7}")
+        print(line)
+
+
 # Case files
 
 def case_files(case, sets):
@@ -346,6 +433,27 @@ def report(case, sets):
               f"largest block entry {max(blocks)}")
 
 
+def store(folder, files, check):
+    """Write the files, or compare them in check mode, and return the number of failures."""
+    failures = 0
+    for name, text in files.items():
+        path = folder / name
+        shown = path.relative_to(REPOSITORY)
+        if not check:
+            folder.mkdir(parents=True, exist_ok=True)
+            path.write_text(text)
+            print(f"  wrote {shown}")
+        elif not path.exists():
+            print(f"  FAIL: {shown} is missing")
+            failures += 1
+        elif path.read_text() != text:
+            print(f"  FAIL: {shown} differs from the generator's output")
+            failures += 1
+        else:
+            print(f"  {shown} matches")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases under tests/cases.")
     parser.add_argument("--check", action="store_true",
@@ -370,23 +478,17 @@ def main():
                 failures += len(missing)
                 continue
 
-        folder = CASES_FOLDER / case.name
-        for name, text in case_files(case, sets).items():
-            path = folder / name
-            shown = path.relative_to(REPOSITORY)
-            if arguments.check:
-                if not path.exists():
-                    print(f"  FAIL: {shown} is missing")
-                    failures += 1
-                elif path.read_text() != text:
-                    print(f"  FAIL: {shown} differs from the generator's output")
-                    failures += 1
-                else:
-                    print(f"  {shown} matches")
-            else:
-                folder.mkdir(parents=True, exist_ok=True)
-                path.write_text(text)
-                print(f"  wrote {shown}")
+        failures += store(CASES_FOLDER / case.name, case_files(case, sets), arguments.check)
+
+    print("case mbist: running the memory test model")
+    results = mbist_results()
+    mbist_report(results)
+    problems = mbist_problems(results)
+    for problem in problems:
+        print(f"  FAIL: case mbist: {problem}")
+    failures += len(problems)
+    if not problems:
+        failures += store(CASES_FOLDER / "mbist", mbist_files(results), arguments.check)
 
     if failures:
         print(f"{failures} failures")

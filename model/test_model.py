@@ -52,6 +52,17 @@ def check_set(expected, actual, count):
     assert not mismatches, f"set differs at {len(mismatches)} addresses, first 0x{mismatches[0]:03x}"
 
 
+def check_fail_registers(expected, actual):
+    for sram, (wanted, seen) in enumerate(zip(expected, actual)):
+        assert wanted == seen, f"{model.MBIST_SRAMS[sram]}: MBIST_FAIL {seen:08x}, expected {wanted:08x}"
+    assert len(expected) == len(actual), f"{len(actual)} fail registers, expected {len(expected)}"
+
+
+def first_failure(fault):
+    result = model.march_test(model.MBIST_WIDTHS[fault.sram], fault)
+    return None if result.passed else (result.address, result.element, result.background)
+
+
 def read_hex(path):
     lines = path.read_text().splitlines()
     return [int(line, 16) for line in lines if line and not line.startswith("//")]
@@ -253,6 +264,156 @@ class Budget(unittest.TestCase):
             self.assertLess(model.warmup_cycles(lanes, 16)["total"], 28000)
 
 
+class MemoryTest(unittest.TestCase):
+
+    def test_timing(self):
+        self.assertEqual(model.BACKGROUND_CYCLES, 5120)
+        self.assertEqual(model.LAST_ACCESS_EDGE, 35843)
+        self.assertEqual(model.MBIST_BUSY_CYCLES, 35846)
+
+    def test_backgrounds(self):
+        self.assertEqual(model.background_word(0, 64), 0)
+        self.assertEqual(model.background_word(1, 64), 0xAAAA_AAAA_AAAA_AAAA)
+        self.assertEqual(model.background_word(3, 64), 0xF0F0_F0F0_F0F0_F0F0)
+        self.assertEqual(model.background_word(6, 64), 0xFFFF_FFFF_0000_0000)
+        self.assertEqual(model.background_word(5, 32), 0xFFFF_0000)
+
+    def test_operation_order(self):
+        operations = []
+
+        class Recording(model.SramArray):
+            def write(self, address, data):
+                operations.append(("w", address, data))
+                super().write(address, data)
+
+            def read(self, address, last=False):
+                operations.append(("r", address, last))
+                return super().read(address, last)
+
+        original = model.SramArray
+        model.SramArray = Recording
+        try:
+            self.assertTrue(model.march_test(32).passed)
+        finally:
+            model.SramArray = original
+
+        self.assertEqual(len(operations), 6 * model.BACKGROUND_CYCLES)
+        self.assertEqual(operations[:3], [("w", 0, 0), ("w", 1, 0), ("w", 2, 0)])
+        self.assertEqual(operations[512:514], [("r", 0, False), ("w", 0, 0xFFFF_FFFF)])
+        self.assertEqual(operations[3 * 512:3 * 512 + 2], [("r", 0, False), ("w", 0, 0)])
+        self.assertEqual(operations[5 * 512:5 * 512 + 2], [("r", 511, False), ("w", 511, 0xFFFF_FFFF)])
+        self.assertEqual(operations[model.BACKGROUND_CYCLES], ("w", 0, 0xAAAA_AAAA))
+        self.assertEqual(operations[-1], ("r", 511, True))
+        self.assertEqual(sum(1 for operation in operations if operation[0] == "r" and operation[2]), 1)
+
+    def test_fault_free(self):
+        result = model.run_memory_test()
+        self.assertEqual(result.fail_registers, [0] * 6)
+        self.assertEqual(result.status, 0x0002)
+        self.assertEqual(result.busy_cycles, 35846)
+
+    def test_fail_register_fields(self):
+        self.assertEqual(model.MarchResult(False, 0x1C7, 5, 6).fail_register, 0x8006_51C7)
+        self.assertEqual(model.MarchResult(True, 0x1C7, 5, 6).fail_register, 0)
+
+    def test_stuck_at(self):
+        self.assertEqual(first_failure(model.PlantedFault(model.FAULT_STUCK_AT, 0, 0x010, 3, v=1)), (0x010, 1, 0))
+        self.assertEqual(first_failure(model.PlantedFault(model.FAULT_STUCK_AT, 5, 0x1FF, 31, v=0)), (0x1FF, 2, 0))
+
+    def test_transition(self):
+        self.assertEqual(first_failure(model.PlantedFault(model.FAULT_TRANSITION, 1, 0x0AB, 0, v=1)), (0x0AB, 2, 0))
+        self.assertEqual(first_failure(model.PlantedFault(model.FAULT_TRANSITION, 5, 0x0AB, 30, v=0)), (0x0AB, 3, 0))
+
+    def test_aliased(self):
+        # The higher of the two addresses reads the 1 written through the lower one in M1
+        self.assertEqual(first_failure(model.PlantedFault(model.FAULT_ALIASED, 2, 0x0C7, a2=0x1C7)), (0x1C7, 1, 0))
+        self.assertEqual(first_failure(model.PlantedFault(model.FAULT_ALIASED, 2, 0x1C7, a2=0x0C7)), (0x1C7, 1, 0))
+        sram = model.SramArray(64, model.PlantedFault(model.FAULT_ALIASED, 2, 0x0C7, a2=0x1C7))
+        sram.write(0x1C7, 5)
+        self.assertEqual((sram.words[0x0C7], sram.words[0x1C7], sram.read(0x0C7)), (5, 0, 5))
+
+    def test_coupling(self):
+        # Element by the value set and by which cell the march reaches first
+        for a1, a2, v, element in [(10, 20, 1, 1), (20, 10, 0, 2), (20, 10, 1, 3), (10, 20, 0, 4)]:
+            fault = model.PlantedFault(model.FAULT_COUPLING, 4, a1, 1, a2, 2, v)
+            self.assertEqual(first_failure(fault), (a2, element, 0), fault)
+
+    def test_coupling_acts_after_the_write(self):
+        sram = model.SramArray(64, model.PlantedFault(model.FAULT_BIT_COUPLING, 0, 7, 5, 7, 41, 0))
+        sram.write(7, 1 << 5 | 1 << 41)
+        self.assertEqual(sram.read(7), 1 << 5)
+        sram.write(7, 1 << 5 | 1 << 41)
+        self.assertEqual(sram.read(7), 1 << 5 | 1 << 41)
+
+    def test_bit_coupling(self):
+        fault = model.PlantedFault(model.FAULT_BIT_COUPLING, 4, 7, 5, 7, 41, 0)
+        self.assertEqual(first_failure(fault), (7, 2, 0))
+
+        # Setting a 1 shows first in the background whose stripes part the two bits. Element 1 means that
+        # the M0 write over the previous background's word made the aggressor rise.
+        for sram, i, j, element, background in [(4, 5, 41, 1, 3), (4, 0, 32, 2, 6), (4, 1, 0, 1, 1),
+                                                (5, 7, 23, 2, 5), (5, 31, 15, 3, 5)]:
+            fault = model.PlantedFault(model.FAULT_BIT_COUPLING, sram, 0x0B2, i, 0x0B2, j, 1)
+            self.assertEqual(first_failure(fault), (0x0B2, element, background), fault)
+            self.assertEqual(((i ^ j) & -(i ^ j)).bit_length(), background)
+
+    def test_random_faults_are_detected(self):
+        rng = random.Random(14)
+        for kind in range(model.FAULT_STUCK_AT, model.FAULT_LAST_READ):
+            for _ in range(3):
+                sram = rng.randrange(6)
+                width = model.MBIST_WIDTHS[sram]
+                a1, a2 = rng.sample(range(model.MBIST_WORDS), 2)
+                i, j = rng.sample(range(width), 2)
+                if kind == model.FAULT_BIT_COUPLING:
+                    a2 = a1
+                fault = model.PlantedFault(kind, sram, a1, i, a2, j, rng.randrange(2))
+                self.assertIsNotNone(first_failure(fault), fault)
+
+    def test_last_read(self):
+        self.assertEqual(first_failure(model.PlantedFault(model.FAULT_LAST_READ, 3, i=40)), (0x1FF, 5, 6))
+        self.assertEqual(first_failure(model.PlantedFault(model.FAULT_LAST_READ, 5, i=0)), (0x1FF, 5, 5))
+
+    def test_select_and_status(self):
+        fault = model.PlantedFault(model.FAULT_STUCK_AT, 3, 0x100, 12, v=1)
+        result = model.run_memory_test(0x3F, fault)
+        self.assertEqual(result.fail_registers, [0, 0, 0, 0x8000_1100, 0, 0])
+        self.assertEqual(result.status, 0x0802)
+        result = model.run_memory_test(0x37, fault)
+        self.assertEqual(result.fail_registers, [0] * 6)
+        self.assertEqual(result.status, 0x0002)
+        self.assertEqual(model.run_memory_test(0, fault).busy_cycles, 35846)
+        with self.assertRaises(ValueError):
+            model.run_memory_test(0x40)
+
+    def test_fault_words(self):
+        fault = model.PlantedFault(model.FAULT_COUPLING, 5, 0x1FF, 1, 0x001, 62, 1)
+        self.assertEqual(fault.word(), 0x45FF_8201_FA00_0000)
+        self.assertEqual(model.PlantedFault.from_word(fault.word()), fault)
+        with self.assertRaises(ValueError):
+            model.PlantedFault.from_word(fault.word() | 1)
+
+    def test_invalid_faults(self):
+        for fault in [model.PlantedFault(model.FAULT_COUPLING, 0, 9, 1, 9, 2),
+                      model.PlantedFault(model.FAULT_ALIASED, 0, 9, a2=9),
+                      model.PlantedFault(model.FAULT_BIT_COUPLING, 0, 9, 3, 9, 3),
+                      model.PlantedFault(model.FAULT_BIT_COUPLING, 0, 9, 3, 10, 4),
+                      model.PlantedFault(model.FAULT_STUCK_AT, 5, 9, 32),
+                      model.PlantedFault(model.FAULT_STUCK_AT, 6, 9, 0),
+                      model.PlantedFault(7, 0)]:
+            with self.assertRaises(ValueError, msg=str(fault)):
+                model.run_memory_test(0x3F, fault)
+
+    def test_wrong_expected_value_fails(self):
+        fault = model.PlantedFault(model.FAULT_TRANSITION, 2, 0x155, 17, v=0)
+        actual = model.run_memory_test(0x3F, fault).fail_registers
+        check_fail_registers([0, 0, 0x8000_3155, 0, 0, 0], actual)
+        for wrong in ([0, 0, 0x8000_4155, 0, 0, 0], [0, 0, 0x8001_3155, 0, 0, 0], [0, 0, 0x8000_3154, 0, 0, 0],
+                      [0, 0, 0, 0, 0, 0], [0, 0, 0x8000_3155, 0, 0]):
+            with self.assertRaises(AssertionError, msg=str(wrong)):
+                check_fail_registers(wrong, actual)
+
+
 class CommittedCase(unittest.TestCase):
 
     def test_small_case(self):
@@ -276,6 +437,16 @@ class CommittedCase(unittest.TestCase):
         expected = read_hex(folder / "expect_sets.hex")
         for index, matrix in enumerate(sets):
             check_set(expected[model.JD_WORDS * index:model.JD_WORDS * (index + 1)], matrix.words, summary[2])
+
+    def test_mbist_case(self):
+        folder = CASES_FOLDER / "mbist"
+        faults = [model.PlantedFault.from_word(word) for word in read_hex(folder / "faults.mem")]
+        expected = read_hex(folder / "expected.mem")
+        self.assertEqual(faults[0].kind, model.FAULT_NONE)
+        self.assertEqual(len(expected), 6 * len(faults))
+        for line, fault in enumerate(faults):
+            result = model.run_memory_test(model.MBIST_SELECT_ALL, fault)
+            check_fail_registers(expected[6 * line:6 * line + 6], result.fail_registers)
 
 
 if __name__ == "__main__":
