@@ -27,6 +27,7 @@ include flow/power.mk
 include flow/retiming.mk
 include flow/pictures.mk
 include flow/fill_timing.mk
+include flow/formal.mk
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

@@ -47,7 +47,8 @@
       "+test=regs",
       "+test=arith +review=DR-4",
       "+test=backlog +review=DR-3",
-      "+test=peak_wrap"
+      "+test=peak_wrap",
+      "+test=scan_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -138,9 +138,10 @@ test-stall-check:
 	@echo "stall check with the core clock at 2 ns, which must fail"
 	@$(call expect_failure,$(short_period_check),$(short_period),the short period,^FAIL stall_fanout slack: [1-4] of 4)
 
-own-checks: scan-check reset-check skew-check stall-check chip-layers-check
+own-checks: scan-check reset-check skew-check stall-check chip-layers-check formal-check
 
-test-own-checks: test-scan-check test-reset-check test-skew-check test-stall-check test-chip-layers-check
+test-own-checks: test-scan-check test-reset-check test-skew-check test-stall-check test-chip-layers-check \
+	test-formal-check
 	@echo "every own check refused its bad input"
 
 .PHONY: scan-check reset-check reset-check-rtl reset-check-netlist skew-check stall-check

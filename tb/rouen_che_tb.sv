@@ -40,7 +40,7 @@ module rouen_che_tb;
   logic reg_ack;
   logic [31:0] reg_rdata;
 
-  // Scan, held off
+  // Scan, held off but in the test-mode run
   logic scan_en = 1'b0;
   logic scan_mode = 1'b0;
   logic [7:0] scan_in = '0;
@@ -1573,6 +1573,131 @@ module rouen_che_tb;
     wait_tc(1, 100);
   endtask
 
+  // Two defined JD addresses of one memory whose words differ
+  function automatic address_list_t differing_pair(int first_address, int last_address);
+    address_list_t list;
+    for (int address = first_address; address <= last_address; address++) begin
+      if (!jd_defined(address, case_codes)) continue;
+      if (list.size() == 0 || jd_expected(0, address) != jd_expected(0, list[0])) list.push_back(address);
+      if (list.size() == 2) break;
+    end
+    return list;
+  endfunction
+
+  // Read one JD word and return it
+  task automatic jd_read_word(input int address, output logic [63:0] word);
+    jd_read(address_list('{address, -1, -1, -1, -1, -1, -1, -1}), 0);
+    wait_reads();
+    word = jd_rdata;
+  endtask
+
+  // Read a JD memory in test mode
+  // A disabled macro holds its output, so a read in test mode must return
+  // the word that the memory gave at the read before.
+  task automatic test_mode_read(input int first_address, input int last_address, input string memory);
+    address_list_t pair;
+    logic [63:0] word;
+    logic [63:0] held;
+
+    pair = differing_pair(first_address, last_address);
+    if (pair.size() != 2) abort($sformatf("set 0 has no two differing words in the %s", memory));
+    expect_set = -1;
+
+    jd_read_word(pair[0], held);
+    if (held != jd_expected(0, pair[0]))
+      fail($sformatf("%s: read of 0x%03h gave 0x%016h before test mode, model 0x%016h", memory, pair[0], held,
+                     jd_expected(0, pair[0])));
+
+    scan_mode = 1'b1;
+    jd_read_word(pair[1], word);
+    if (word != held)
+      fail($sformatf("%s: read of 0x%03h in test mode gave 0x%016h, not the held word 0x%016h, so the memory was on",
+                     memory, pair[1], word, held));
+    scan_mode = 1'b0;
+
+    jd_read_word(pair[1], word);
+    if (word != jd_expected(0, pair[1]))
+      fail($sformatf("%s: read of 0x%03h gave 0x%016h after test mode, model 0x%016h", memory, pair[1], word,
+                     jd_expected(0, pair[1])));
+    note($sformatf("%s: read of 0x%03h in test mode returned the word of 0x%03h", memory, pair[1], pair[0]));
+  endtask
+
+  // Send a window with noise in place of its middle chips, in test mode
+  // scan_mode is high over chips 47 to 156 and the noise fills chips 60 to
+  // 139, so with the sample banks off the buffer keeps the chips it held.
+  task automatic send_noise_window(input int window, input int period);
+    logic [63:0] kept [WINDOW_CHIPS];
+    int words;
+    words = window_offset + WINDOW_CHIPS;
+    for (int chip = 0; chip < WINDOW_CHIPS; chip++) begin
+      kept[chip] = case_samples[window * WINDOW_CHIPS + chip];
+      if (chip >= 60 && chip < 140) case_samples[window * WINDOW_CHIPS + chip] = {$urandom(), $urandom()};
+    end
+    fork
+      send_slot(window, PACE_FULL, words, period);
+      begin
+        core_wait(window_offset + 50);
+        scan_mode = 1'b1;
+        core_wait(110);
+        scan_mode = 1'b0;
+      end
+    join
+    foreach (kept[chip]) case_samples[window * WINDOW_CHIPS + chip] = kept[chip];
+    note($sformatf("window %0d sent with noise in test mode", window));
+  endtask
+
+  // Test mode: every SRAM is off while scan_mode is high
+  // The first round leaves the case's windows in the sample banks. The
+  // second sends windows 1 and 2, one for each bank, with noise in test
+  // mode, so the warm-up set must match the model again.
+  task automatic run_scan_mode();
+    int complete_edge;
+    int presents_before;
+    int words;
+    int period;
+
+    load_case("small");
+    program_case(1'b0);
+    read_lanes();
+
+    // First round, JD reads in test mode
+    enter_drx();
+    clear_flags();
+    tc_next = 0;
+    tc_end = 1;
+    capture_windows(PACE_FULL);
+    wait_set_complete(40000, complete_edge);
+    core_sync();
+    presents_before = presents;
+    strobe_only();
+    expect_presented(presents_before, "live entry");
+    read_set(0, 0, 1'b0, 1'b0);
+    test_mode_read(0, 'h1FF, "combined-response memory");
+    test_mode_read('h200, 'h3FF, "correlation memory");
+    jd_done();
+
+    // Second round, capture in test mode
+    enter_drx();
+    clear_flags();
+    tc_next = 0;
+    tc_end = 1;
+    words = window_offset + WINDOW_CHIPS;
+    period = 2 * words + 16;
+    core_sync();
+    send_slot(0, PACE_FULL, words, period);
+    send_noise_window(1, period);
+    send_noise_window(2, period);
+    send_slot(3, PACE_FULL, words, 0);
+    wait_set_complete(40000, complete_edge);
+    core_sync();
+    presents_before = presents;
+    strobe_only();
+    expect_presented(presents_before, "live entry after the test-mode capture");
+    read_set(0, 1, 1'b1, 1'b1);
+    wait_tc(1, 1000);
+    expect_flags('0, '1, "test mode");
+  endtask
+
   // Run control
 
   int watchdog_cycles;
@@ -1587,6 +1712,7 @@ module rouen_che_tb;
       "resets": watchdog_cycles = 80000;
       "peak_wrap": watchdog_cycles = 80000;
       "backlog": watchdog_cycles = 120000;
+      "scan_mode": watchdog_cycles = 80000;
       default: watchdog_cycles = 60000;
     endcase
     if (review == "") $display("run %s", test_name);
@@ -1628,6 +1754,7 @@ module rouen_che_tb;
       "arith": run_arith();
       "peak_wrap": run_peak_wrap();
       "backlog": run_backlog();
+      "scan_mode": run_scan_mode();
       default: abort({"unknown test ", test_name});
     endcase
 
