@@ -36,6 +36,13 @@ if {$view eq "units"} {
     set_keep_hierarchy -all -across
 }
 
+# Keep the memory test's borders
+# The ECO view keeps the new memory-test modules whole, so that the layout ECO
+# finds their ports by name and copies their cells into the 1.0 database.
+if {$view eq "eco"} {
+    set_keep_hierarchy -ports che_mbist che_mbist_collar*
+}
+
 # Read the design
 read_rtl -top rouen_che -parameter LANES=$lanes {*}$rtl_files
 read_sdc -read_dir $::env(SIGNOFF_HOME) constraints/func.sdc
@@ -100,5 +107,9 @@ report_estimate -path_count 4 > $out_dir/estimate.rpt
 report_checks -group_path_count 20 > $out_dir/paths.rpt
 
 # Write the flat netlist
-write_netlist -flat $out_dir/rouen_che.v
+if {$view eq "eco"} {
+    write_netlist -flat -paths $out_dir/rouen_che.v
+} else {
+    write_netlist -flat $out_dir/rouen_che.v
+}
 puts "wrote $out_dir/rouen_che.v"
