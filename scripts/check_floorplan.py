@@ -23,7 +23,7 @@ SUPPLY_LAYER = "TopMetal1"
 CHIP_LAYER = "TopMetal2"
 COMB_MEM_HEIGHT_UM = 600.0
 MACRO_GAP_UM = 20.0
-BUFFER = re.compile(r"sg13g2_buf_\d+$")
+BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1|inv_\d+)$")
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "L_HI", "L_LO", "GCLK"}
 GROUPS = ["utilization", "keepouts", "pins", "macros", "chains", "layers"]
 
@@ -337,7 +337,7 @@ def check_chains(report, layout, settings, sizes):
             net_of[(inst, pin)] = net
 
     def next_links(net, end):
-        # Follow repair buffers to the next scan data pin or the scan output
+        # Follow repair buffers, delay cells and inverter pairs to the next scan data pin or the scan output
         links = []
         stack = [net]
         visited = set()
@@ -354,7 +354,7 @@ def check_chains(report, layout, settings, sizes):
                 if (pin == "SCD" and inst in flops) or (pin == "D" and master == settings["lockup_cell"]):
                     links.append(inst)
                 elif pin == "A" and BUFFER.match(master):
-                    stack.append(net_of.get((inst, "X")))
+                    stack.append(net_of.get((inst, "Y" if master.startswith("sg13g2_inv") else "X")))
         return links
 
     lengths = []
