@@ -21,6 +21,7 @@ Run Commit   Stage reached             WNS     TNS     Hold   Overflow DRC  Core
 12  d0f7134  release, SIGNOFF FAIL     +0.492  0.000   +0.096 0        1    2186 x 1448
 14  772a805  sign-off, SIGNOFF PASS    +0.492  0.000   +0.096 0        0    2186 x 1448
 15  37c82c6  release, SIGNOFF PASS     +0.492  0.000   +0.096 0        0    2186 x 1448
+16  a0b0af5  1.0 bench and mutants     --      --      --     --       --   2186 x 1448
 === ======== ========================= ======= ======= ====== ======== ==== ================
 
 Run 07's DRC count is the two global density rules that ``signoff/pending``
@@ -35,7 +36,8 @@ signs the block off with the kit's extra DRC rules run. Run 15 is the release
 run that passes. Runs 08 and 09 are analyses of run 07's layout (floorplan
 views, and power by operating phase), run 13 measures the fill's effect on
 timing, and doc/retiming.rst analyses the MAC pipelines. Runs 10 to 15
-rebuild that layout byte for byte, so the analyses hold for them too.
+rebuild that layout byte for byte, so the analyses hold for them too. Run 16
+renews only the 1.0 testbench's function checks, on the same design.
 
 Hold before the clock tree is not meaningful; it is listed for completeness.
 Overflow and DRC need global and detailed routing, which runs 01 and 02 did
