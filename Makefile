@@ -28,6 +28,7 @@ include flow/retiming.mk
 include flow/pictures.mk
 include flow/fill_timing.mk
 include flow/formal.mk
+include eco/mbist/eco.mk
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
@@ -45,7 +46,14 @@ function-check:
 early-check: place
 	$(SIGNOFF) --early $(BUILD)/flow/place/rouen_che.def --out $(BUILD)/signoff/early
 
-ci: model-check function-check place check-floorplan test-floorplan-check equivalence early-check
+# The memory-test ECO's sources, bench and test clock check
+SIGNOFF_MBIST := signoff run signoff/rouen_che_mbist.toml -j $(THREADS)
+
+mbist-function-check: eco-src
+	$(SIGNOFF_MBIST) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mbist_function
+
+ci: model-check function-check place check-floorplan test-floorplan-check equivalence early-check \
+		mbist-function-check bist-clock-check test-bist-clock-check
 	@echo "ci: every step passed"
 
-.PHONY: model-check function-check early-check
+.PHONY: model-check function-check early-check mbist-function-check

@@ -153,11 +153,14 @@ $(HANDOFF_DIR)/rouen_che.gds $(HANDOFF_DIR)/rouen_che.v: $(HANDOFF_DIR)/%: $(LAY
 # Sign off the layout
 # The configuration reads the netlist, DEF and GDS of the default build folder. The own checks run in a second make
 # call, so that they pick the final layout, and run even when the sign-off fails.
-signoff: $(LAYOUT_DIR)/final/rouen_che.gds $(LAYOUT_DIR)/final/timing_summary.rpt $(handoff_models)
+signoff-base: $(LAYOUT_DIR)/final/rouen_che.gds $(LAYOUT_DIR)/final/timing_summary.rpt $(handoff_models)
 	status=0; \
 	signoff run signoff/rouen_che.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-.PHONY: final handoff doc-pictures
+# Sign off release 1.0 and the memory-test ECO on it
+signoff: signoff-base signoff-mbist
+
+.PHONY: final handoff doc-pictures signoff-base
 handoff: $(handoff_views)
