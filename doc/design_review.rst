@@ -210,3 +210,74 @@ that covers it. A later reading of runs 11 and 12 added RV-9 and RV-10.
        grounded net. Setup slack falls by 0.071 ns and hold slack rises by
        0.007 ns, and the integration notes give the added clock latency.
      - run 13
+
+Release 1.1
+-----------
+
+The plan for the memory test of release 1.1 changes the architecture, so it
+was reviewed against the requirements and the 1.0 plan in the same way,
+with its claims checked against the kit's SRAM Verilog model and Liberty
+views. Bench runs are named by their plusargs in ``eco/mbist/design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MR-1
+     - Busy fell when the controller issued its last command. The engine
+       gate closed at the next edge, so the impulse-response banks' last
+       read was never compared, their collars froze with the test enable
+       high, and the sample banks went on reading every cycle.
+     - serious
+     - Each collar registers on its SRAM's own clock branch. Busy falls
+       only at the edge of the last compare and after every test enable is
+       low, and the engine gate's enable is the OR of the sequencer's and
+       busy.
+     - bench ``test=mbist_faults`` (a fault seen only by the last read of an
+       impulse-response bank), ``test=mbist_warm`` (a warm-up after a test,
+       bit for bit)
+   * - MR-2
+     - ``A_BIST_EN`` fell one clock-to-output after the edge of the last
+       read, inside the macro's enable and address hold window, and neither
+       the Liberty view nor the Verilog model would show the lost read.
+     - serious
+     - ``A_BIST_EN`` has a register of its own in each collar and changes
+       only with both ports' memory enables low at the edges either side.
+     - an assertion in the testbench's SRAM model on all six macros, in
+       every run; assertions in the collar
+   * - MR-3
+     - Cones resynthesized and copied in would have swept the 1.0 read
+       multiplexer, and the frozen placement would fail on missing 1.0
+       cells. The cell estimate was also low.
+     - serious
+     - Each changed 1.0 register takes one new gate in front of its 1.0
+       logic (an OR at the read-data register and at the engine gate's
+       enable, an AND at the DRX request), so every 1.0 cell stays. A DRX
+       request while busy is refused with a flag. Only the test pins' tie
+       cells are removed, and they are listed with their reason.
+     - the ECO's ``frozen`` item and its ``cells_added`` figure
+   * - MR-4
+     - Joined to the nearest leaf with room, ``A_BIST_CLK`` could land on
+       another leaf 0.5 ns later, while the report, which times the read
+       by the ``A_CLK`` arc, would still show the 1.0 slack.
+     - medium
+     - ``A_BIST_CLK`` is a branch of ``A_CLK``'s own net, in the wrapper and
+       in the layout, counted in that leaf's fanout.
+     - ``make bist-clock-check`` on the ECO's layout, which refuses the 1.0
+       layout and a layout with one test clock cut
+   * - MR-5
+     - The test pins need about 1.0 ns of hold at the slow corner, which
+       one clock-to-output from the collar's pin register does not give,
+       and neither the estimate nor the rows at the pin edges counted the
+       delay cells.
+     - medium
+     - The pin registers launch on the rising edge and hold repair puts
+       delay cells in front of the pins. The specification states the
+       choice and the cells are counted.
+     - sign-off hold at both corners in both modes on the ECO's layout, and
+       the scan shift check through every chain

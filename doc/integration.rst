@@ -227,18 +227,39 @@ the next edge.
 Memory test
 -----------
 
-The six SRAMs have no test access from the block's ports. Their BIST ports
-are tied off and scan sees each SRAM as a black box, so the patterns neither
-write nor read the arrays, and the paths from the registers into the SRAM
-pins are not observed.
+Release 1.0 has no test access to its six SRAMs. Their BIST ports are tied
+off and scan sees each SRAM as a black box, so in 1.0 you can test the
+memories only through the function, with a known warm-up compared against
+the reference model. That reaches only the words that a warm-up uses.
 
-You can test the memories only through the function. Load the midamble, code
-and control registers, drive a known warm-up of four slots through the sample
-port, and compare the timing correction and the matrix set read at the JD port
-with the reference model's. That run reaches only the words that a warm-up
-uses, with data set by the channel rather than by a march algorithm. A
-production memory test with a stated fault coverage is open (Rouen-CHE
-specification, Memory test).
+Release 1.1 adds a memory built-in self-test that runs March C- over the
+data backgrounds on all six SRAMs at once, in ``func`` at the core clock
+(Rouen-CHE specification, Memory built-in self-test). Run it after reset,
+before the first DRX request:
+
+#. Hold ``scan_en`` and ``scan_mode`` low, run ``clk_core`` at 122.88 MHz and
+   ``clk_reg`` at up to 26 MHz, and release both resets.
+#. Write 0x3F01 to MBIST_CTRL (0x0040): START with all six SRAMs selected.
+#. Wait at least 35,846 core cycles (0.292 ms), or read MBIST_STATUS
+   (0x0041) until DONE (bit 1) is 1. BUSY (bit 0) is high during the test.
+#. Read MBIST_STATUS bits 13:8. A zero means that all six SRAMs passed.
+#. For each bit that is set, read MBIST_FAIL (0x0048 + n) for SRAM n
+   (0 and 1 the sample banks, 2 and 3 the impulse-response banks, 4 the
+   combined memory, 5 the correlation memory). Bit 31 is set, bits 8:0 give
+   the address, bits 14:12 the element (1 to 5 for M1 to M5) and bits 18:16
+   the background (0 to 6) of the first failing read.
+#. Read FLAGS (0x0003). MBIST_REFUSED (bit 3) set means that a START was
+   written outside IDLE or while busy, so the test did not run as asked.
+
+The test detects stuck-at, transition and address decoder faults and
+unlinked coupling faults between words and, through the backgrounds,
+between bits of one word, in every cell of all six arrays and in their read
+path to the data-out registers. It does not cover data retention, linked or
+pattern-sensitive faults, the macros' functional input pins up to their
+internal test multiplexers, or the bit-mask write path, which the function
+never uses. The SRAMs draw about 55 mW during the test, more than the
+busiest warm-up phase, so the block's sign-off judges power and IR drop on
+the test (release notes, 1.1).
 
 Open items
 ----------

@@ -68,7 +68,10 @@ Resets
 Each domain's reset is asserted asynchronously and released through a two-flop
 synchronizer. Inputs sampled at the first two edges of the domain's clock after
 its reset is released are ignored, and the domain takes inputs from the third
-edge on. No port accepts a transfer while the logic behind it is in reset.
+edge on. The register port also waits until it sees the core out of reset
+through a two-flop synchronizer of its own, which ``rst_reg_n`` clears too, so
+after ``rst_reg_n`` it takes a request from the fifth ``clk_reg`` edge after
+the release. No port accepts a transfer while the logic behind it is in reset.
 
 ================ ================================================================== ===============
 Reset            Effect alone                                                       Minimum length

@@ -430,15 +430,18 @@ polarity. Each collar registers it once more in its pin registers, on its
 SRAM's own clock branch, and drives the macro's ``A_BIST_EN``, ``A_BIST_MEN``,
 ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR`` and ``A_BIST_DIN`` straight
 from them. It builds the data word from the background and the polarity
-itself. ``A_BIST_REN`` is the complement of ``A_BIST_WEN``, and
-``A_BIST_BM`` is tied to all ones. A collar whose SRAM is not selected keeps
-every test pin low.
+itself. In each test access ``A_BIST_REN`` is the complement of
+``A_BIST_WEN``, and ``A_BIST_BM`` is tied to all ones. Between accesses
+``A_BIST_MEN``, ``A_BIST_WEN`` and ``A_BIST_REN`` are low. A collar whose
+SRAM is not selected keeps every test pin low but ``A_BIST_BM``.
 
 A read's data is compared one cycle after the macro samples the read, at the
 output of the SRAM's 1.0 data-out register, against the expected word that
 the collar rebuilds from the background and polarity, which it delays by two
-cycles with the address and element. The first mismatch sets the collar's
-sticky fail flag and holds its address, element and background. A mismatch
+cycles with the address and element. The collar spans its SRAM's pin edge,
+so it registers each byte's result and judges the word one cycle later. The
+first mismatch sets the collar's sticky fail flag and holds its address,
+element and background. A mismatch
 never stops the test, so every SRAM is tested to the end.
 
 The impulse-response banks and their data-out registers sit on the engine
@@ -488,8 +491,8 @@ E(s+2)      the selected collars raise ``A_BIST_EN``; no test access yet
 E(s+4)      the macros sample the first operation (M0, background 0, address 0)
 E(s+35,843) the macros sample the last operation (M5, background 6, address 511)
 E(s+35,844) the selected collars lower ``A_BIST_EN``
-E(s+35,845) the last read's compare is made
-E(s+35,846) BUSY falls and DONE rises; the fail flags and first failing accesses are final
+E(s+35,845) the last read's data are compared with the expected word, byte by byte
+E(s+35,846) BUSY falls and DONE rises; the fail flags and first failing accesses take the last compare and are final
 =========== ======================================================================
 
 BUSY is therefore high for exactly 35,846 cycles, 0.292 ms, within the goal of
@@ -538,6 +541,44 @@ last read       the last test read that the macro samples, M5 of its last
 The memories start from an unknown state, so the model starts each word at
 zero and the testbench's SRAM model clears its array when the test enable
 rises.
+
+Layout of the memory test
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is laid out by ECO on the routed 1.0 database, which the 1.0
+flow rebuilds unchanged, so that ports, pins, outline and the place of
+every 1.0 cell stay as they are (``make eco-final``, scripts in
+``eco/mbist/``). The steps are:
+
+#. The patched RTL is synthesized with ``che_mbist`` and each
+   ``che_mbist_collar`` kept whole, so that their ports keep their nets.
+#. The fan-in cone of every new register and of every SRAM test pin is
+   copied into the 1.0 database, back to the 1.0 registers, ports and
+   macro outputs that it reads. New registers keep their names. A test pin
+   that stays at a constant keeps its 1.0 tie cell, and the bit-mask tie
+   cells flip from low to high in place. The other test pins' tie cells are
+   removed, and ``A_BIST_CLK`` joins its macro's ``A_CLK`` net.
+#. The three changed 1.0 registers each take one gate in front of their
+   1.0 logic, and no 1.0 cell is removed.
+#. Every 1.0 cell is locked, and the new cells are placed beside the pins
+   that they connect. The collars come to lie along their SRAMs' pin edges
+   and the controller on the west side.
+#. Each memory-test unit's registers get a clock tree of their own on
+   their branch (free or engine), built by the tree builder. Its root taps
+   the 1.0 branch at the net whose arrival brings the unit's registers
+   nearest the mean latency of the 1.0 leaves, chosen over a few rounds of
+   building and timing. A net that clocks an SRAM keeps its 1.0 loads, so
+   that every SRAM's clock arrives as in 1.0.
+#. Resets and scan enables join their 1.0 buffer trees through one new
+   buffer for each unit. The new registers become scan flops and are shared
+   out over the eight chains in equal numbers by height, each chain taking
+   its share as one run inserted after its nearest core flop.
+#. Fanout, slew, setup and hold are repaired with every 1.0 cell kept and
+   every 1.0 net that reaches no new cell kept. Hold repair puts the delay
+   cells in front of the test pins. Routing, extraction as the final stage
+   does it, and repair then alternate until the new paths meet timing.
+#. Fill, the final checks, extraction, the GDS and the hand-off views are
+   made by the 1.0 flow's own scripts on the ECO's database.
 
 Floorplan
 ---------
