@@ -12,7 +12,11 @@ fill.
 Views
 -----
 
-``make handoff`` writes the views into ``build/flow/handoff/``:
+``make handoff`` writes the views of release 1.0 into ``build/flow/handoff/``,
+and ``make eco-handoff`` those of release 1.1 into ``build/eco/mbist/handoff/``,
+with the same names. Release 1.1's abstract equals 1.0's byte for byte, so a
+chip floorplanned with 1.0 takes 1.1 without change. Its timing views and
+constraints are new (``handoff/mbist/``).
 
 ============================================= =================================
 View                                          Contents
@@ -264,24 +268,24 @@ the test (release notes, 1.1).
 Open items
 ----------
 
-The figures in this table are from run 14.
+The figures in this table are from runs 14 (release 1.0) and 18 (release
+1.1).
 
 ============================= =================================================
 Item                          Reason
 ============================= =================================================
-memory test                   No production test of the SRAMs exists, as
-                              described above.
-equivalence                   The sign-off's equivalence item settles 556 of
-                              its 26,427 compare points by 20,000 random cycles
-                              rather than by proof. The proof of the placed
-                              netlist that CI runs covers every point.
+memory test in 1.0            Release 1.0 has no test access to its SRAMs.
+                              Release 1.1 adds it, as described above.
+equivalence                   The sign-off's RTL equivalence item settles some
+                              compare points by random cycles rather than by
+                              proof (556 of 26,427 in 1.0). The proof of the
+                              placed netlist that CI runs covers every point.
 size                          The plan estimated about 32,000 placed cells.
-                              The block places 47,040 instances at 8 lanes,
-                              the smallest size, and the measured figure
-                              replaces the estimate. The outline is frozen, so
-                              the die size given under Pins stands.
-mutants                       Four mutants survive the testbench. Three do not
-                              show at the ports, and the fourth changes a
-                              branch that no input reaches (Rouen-CHE,
-                              Status).
+                              Release 1.0 places 47,040 instances at 8 lanes,
+                              the smallest size, and release 1.1 places 52,738.
+                              The outline is frozen, so the die size given
+                              under Pins stands for both.
+mutants                       One mutant survives the testbench. It changes a
+                              branch of the sequencer that no input reaches,
+                              which a formal proof shows (Rouen-CHE, Status).
 ============================= =================================================

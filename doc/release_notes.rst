@@ -88,3 +88,50 @@ The mutant and equivalence items pass the sign-off's bars, and the memory
 test and the density rules lie outside them, so the release run's verdict is
 SIGNOFF PASS. They stay listed as open because each leaves a fault class or a
 check to someone else.
+
+Release 1.1
+===========
+
+Release 1.1 adds the memory built-in self-test of the specification (Memory
+built-in self-test): March C- over seven data backgrounds (six for the
+512x32 memory) on all six SRAMs at once, at the core clock, started and read
+through the register port. It is laid out by ECO on the routed layout of
+release 1.0, which the 1.0 flow rebuilds unchanged: ports, pins, pin order,
+outline and the place of every 1.0 cell stay as they are, and the 1.1
+abstract is byte for byte the 1.0 one, so the chip's floorplan and its copy
+of the 1.0 abstract still fit. Its sign-off configuration is
+``signoff/rouen_che_mbist.toml``. The commit, the runs and the checksums of
+the GDS and netlist are given below once the release run has passed.
+
+What changed from 1.0
+---------------------
+
+================================ ==============================================
+Item                             Change
+================================ ==============================================
+registers                        MBIST_CTRL (0x0040), MBIST_STATUS (0x0041),
+                                 MBIST_FAIL0 to MBIST_FAIL5 (0x0048 to
+                                 0x004D), FLAGS.MBIST_REFUSED (bit 3)
+behaviour in IDLE                a test may run; a DRX request while it runs
+                                 is refused with FLAGS.MBIST_REFUSED
+SRAM test ports                  driven by a collar at each SRAM instead of
+                                 tie cells; ``A_BIST_CLK`` on ``A_CLK``'s net
+cells                            6,134 added, 436 tie cells removed, 352 tie
+                                 cells flipped in place; 52,738 placed
+utilization                      58.5% routed (54.7% in 1.0)
+scan chains                      1,156 to 1,158 flops (1,030 to 1,031)
+timing                           setup +0.159 ns, hold +0.055 ns at sign-off
+power during the memory test     97.3 mW at the typical corner, 45.4 mW of it
+                                 in the SRAMs; the ECO's sign-off judges power
+                                 and IR drop on the test
+hand-off views                   new timing views and constraints in
+                                 ``handoff/mbist/``; the LEF is unchanged
+================================ ==============================================
+
+Rebuilding the views
+--------------------
+
+``make signoff`` builds and signs off both releases. ``make eco-handoff``
+copies release 1.1's GDS, netlist and SPEF into
+``build/eco/mbist/handoff/`` beside the views that the sign-off compares with
+``handoff/mbist/``.

@@ -183,3 +183,13 @@ signoff-mbist: $(ECO_FLOW)/final/rouen_che.gds $(ECO_FLOW)/final/timing_summary.
 	exit $$status
 
 .PHONY: signoff-mbist
+
+# Draw the ECO's new cells over the 1.0 cells
+ECO_PICTURE_RUN ?= run 18
+doc/images/rouen_che_mbist.png: $(ECO_FLOW)/final/rouen_che.def $(ECO_FLOW)/import/rouen_che.odb scripts/eco_picture.py \
+		scripts/layout_cells.py
+	$(PYTHON_EXE) scripts/eco_picture.py $< --start $(ECO_FLOW)/start_cells.txt \
+		--title "Memory-test ECO on release 1.0, $(ECO_PICTURE_RUN)" --width 900 --out $@
+
+.PHONY: eco-picture
+eco-picture: doc/images/rouen_che_mbist.png
