@@ -29,6 +29,7 @@ include flow/pictures.mk
 include flow/fill_timing.mk
 include flow/formal.mk
 include eco/mbist/eco.mk
+include eco/mbist/power.mk
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

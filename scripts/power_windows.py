@@ -28,11 +28,21 @@ WINDOWS = [
 ]
 GATE_ON_WINDOW = ("drx_capture_gate_on", "DRX capture, engine gate forced on", "drx_capture", "+power_gate_on")
 
+# Windows that a run may add to the workload
+# Each is listed only when the run reaches it, so that the workload's own table stays as it is. A run that must
+# reach one names it with --require.
+OPTIONAL_WINDOWS = [
+    ("mbist", "memory test, START to BUSY falling"),
+]
+
 PHASE_LINE = re.compile(r"^POWER phase (\w+) from (\d+) edge (\d+)$")
 GATE_LINE = re.compile(r"^POWER gate ([01xz]) at (\d+) edge (\d+)$")
 END_LINE = re.compile(r"^POWER end (\d+) edge (\d+)$")
 FORCED_LINE = re.compile(r"^POWER gate forced on at (\d+)$")
 GROUPS = ["clock", "sequential", "combinational", "macro", "pad", "total", "leakage"]
+WINDOW_HEADER = ["name", "label", "required", "status", "from_ps", "to_ps", "from_edge", "to_edge", "cycles",
+                 "occurrences", "gate", "last", "plusargs"]
+INDEX_HEADER = ["name", "activity", "ns", "nets", "toggling", "toggles"]
 
 
 def fail(message):
@@ -142,11 +152,18 @@ def find(args):
         return "changes"
 
     rows = []
-    known = {name for name, _, _ in WINDOWS}
+    known = {name for name, _, _ in WINDOWS} | {name for name, _ in OPTIONAL_WINDOWS}
     for interval in intervals:
         if interval["name"] not in known:
             fail(f"phase {interval['name']} is not a known window")
-    for name, label, required in WINDOWS:
+    for name in args.require:
+        if name not in known:
+            fail(f"required window {name} is not a known window")
+        if not any(interval["name"] == name for interval in intervals):
+            fail(f"{args.log} never reaches required window {name}")
+    reached = {interval["name"] for interval in intervals}
+    listed = WINDOWS + [(name, label, True) for name, label in OPTIONAL_WINDOWS if name in reached]
+    for name, label, required in listed:
         found = [interval for interval in intervals if interval["name"] == name]
         row = {"name": name, "label": label, "required": int(required), "occurrences": len(found), "plusargs": "-"}
         if not found:
@@ -176,9 +193,14 @@ def find(args):
         forced["gate"] = "forced on"
     rows.append(forced)
 
-    header = ["name", "label", "required", "status", "from_ps", "to_ps", "from_edge", "to_edge", "cycles",
-              "occurrences", "gate", "last", "plusargs"]
-    write_tsv(args.out, header, rows)
+    # Keep only the windows asked for
+    if args.only:
+        for name in args.only:
+            if not any(row["name"] == name for row in rows):
+                fail(f"window {name} to keep is not a window of this run")
+        rows = [row for row in rows if row["name"] in args.only]
+
+    write_tsv(args.out, WINDOW_HEADER, rows)
     print(f"windows: wrote {args.out}, {sum(row['status'] == 'measured' for row in rows)} of {len(rows)} measured")
 
 
@@ -192,7 +214,7 @@ def fill(template, values):
     return template
 
 
-def window_run(args, row):
+def window_run(args, row, sim, phase_log, reference):
     """Command, files and expected ending of one window's run"""
     name = row["name"]
     start, stop = int(row["from_ps"]), int(row["to_ps"])
@@ -201,19 +223,20 @@ def window_run(args, row):
     for path in (values["saif"], values["status"]):
         if os.path.exists(path):
             os.remove(path)
-    command = shlex.split(args.sim) + shlex.split(fill(args.sim_from, values))
+    command = shlex.split(sim) + shlex.split(fill(args.sim_from, values))
     last = row["last"] == "1"
     if not last:
         command += shlex.split(fill(args.sim_to, values))
     if row["plusargs"] != "-":
         command += row["plusargs"].split()
     return {"row": row, "name": name, "start": start, "stop": stop, "last": last, "values": values,
-            "command": command, "log": os.path.join(args.dir, f"{name}.log")}
+            "command": command, "log": os.path.join(args.dir, f"{name}.log"), "phase_log": phase_log,
+            "reference": reference}
 
 
-def check_run(args, run, code, reference):
+def check_run(args, run, code):
     """Check that a window's run reached its end and replayed the phase run; return its activity totals"""
-    name, stop, log = run["name"], run["stop"], run["log"]
+    name, stop, log, reference = run["name"], run["stop"], run["log"], run["reference"]
     text = read_text(log)
 
     # Check how the run ended
@@ -231,7 +254,7 @@ def check_run(args, run, code, reference):
     seen = [line for at, line in harness_lines(text, not forced) if at <= stop]
     wanted = [line for at, line in harness_lines(reference, not forced) if at <= stop]
     if seen != wanted:
-        fail(f"{name}: the phases of {log} differ from those of {args.log} up to {stop} ps")
+        fail(f"{name}: the phases of {log} differ from those of {run['phase_log']} up to {stop} ps")
     if forced and not any(FORCED_LINE.match(line) for line in text.splitlines()):
         fail(f"{name}: {log} does not show the gate forced on")
 
@@ -240,25 +263,34 @@ def check_run(args, run, code, reference):
 
 
 def simulate(args):
-    rows = read_tsv(args.windows)
-    reference = read_text(args.log)
+    if not len(args.windows) == len(args.log) == len(args.sim):
+        fail(f"{len(args.windows)} window lists, {len(args.log)} phase logs and {len(args.sim)} commands")
     os.makedirs(args.dir, exist_ok=True)
     for key in ("saif", "status", "from_ps"):
         if "{" + key + "}" not in args.sim_from:
             fail(f"the activity options lack {{{key}}}: {args.sim_from}")
     if args.jobs < 1:
         fail(f"{args.jobs} jobs")
+
+    # Collect the windows of each phase run
+    rows = []
     waiting = []
-    for row in rows:
-        if row["status"] != "measured":
-            print(f"simulate: {row['name']} not reached, not simulated")
-        else:
-            waiting.append(window_run(args, row))
+    for windows_path, phase_log, sim in zip(args.windows, args.log, args.sim):
+        reference = read_text(phase_log)
+        for row in read_tsv(windows_path):
+            if any(row["name"] == other["name"] for other in rows):
+                fail(f"window {row['name']} of {windows_path} is already taken from another run")
+            rows.append(row)
+            if row["status"] != "measured":
+                print(f"simulate: {row['name']} not reached, not simulated")
+            else:
+                waiting.append(window_run(args, row, sim, phase_log, reference))
     if not waiting:
         fail("no window was measured")
 
     # Run the windows side by side
-    # The longest runs start first. A failed run stops the others, since the table needs every window.
+    # The longest runs start first, those of every phase run in one queue. A failed run stops the others, since
+    # the table needs every window.
     waiting.sort(key=lambda run: run["stop"], reverse=True)
     running = []
     totals = {}
@@ -278,7 +310,7 @@ def simulate(args):
             for run in [run for run in running if run["process"].poll() is not None]:
                 running.remove(run)
                 run["out"].close()
-                totals[run["name"]] = check_run(args, run, run["process"].returncode, reference)
+                totals[run["name"]] = check_run(args, run, run["process"].returncode)
                 print(f"simulate: {run['name']} done in {time.monotonic() - run['began']:.0f} s", flush=True)
     finally:
         for run in running:
@@ -292,8 +324,25 @@ def simulate(args):
             index.append({"name": row["name"], "activity": os.path.join(args.dir, f"{row['name']}.tsv"),
                           "ns": f"{values['ns']:.4f}", "nets": values["nets"], "toggling": values["toggling"],
                           "toggles": values["toggles"]})
-    write_tsv(args.out, ["name", "activity", "ns", "nets", "toggling", "toggles"], index)
+    write_tsv(args.out, INDEX_HEADER, index)
     print(f"simulate: wrote {args.out}, {len(index)} windows")
+
+
+# Join the windows of several phase runs
+
+def merge(args):
+    windows = []
+    for path in args.windows:
+        rows = read_tsv(path)
+        if rows and list(rows[0]) != WINDOW_HEADER:
+            fail(f"{path} has the columns {list(rows[0])}")
+        for row in rows:
+            if any(row["name"] == other["name"] for other in windows):
+                fail(f"window {row['name']} of {path} is already taken from another run")
+        windows += rows
+        print(f"merge: {len(rows)} windows from {path}")
+    write_tsv(args.out, WINDOW_HEADER, windows)
+    print(f"merge: wrote {args.out}, {len(windows)} windows")
 
 
 # Tabulate the power of each window
@@ -331,11 +380,22 @@ def table(args):
         results.append(result)
     by_name = {result["name"]: result for result in results}
 
-    # Weigh the windows of the run by their length
-    # Every window from reset to the bench's end counts once, so this stands for the whole workload.
-    run = [result for result in results if result["name"] != GATE_ON_WINDOW[0]]
+    # Weigh the workload's windows by their length
+    # Where each phase occurs once and the last ends with the bench, the windows cover the whole run. Otherwise
+    # they stand for the workload alone, and only if they follow each other without a gap.
+    workload = {name for name, _, _ in WINDOWS}
+    run = [result for result in results if result["name"] in workload]
+    workload_rows = [window for window in windows if window["name"] in workload]
+    optional = {name for name, _ in OPTIONAL_WINDOWS}
+    whole_run = all(window["occurrences"] == "1" and window["name"] not in optional for window in windows) and \
+        any(window["last"] == "1" for window in workload_rows)
+    whole_label = "whole run, length-weighted" if whole_run else "workload, length-weighted"
     whole = None
+    gaps = []
     if all(result["status"] == "measured" for result in run):
+        ordered = sorted(workload_rows, key=lambda window: int(window["from_ps"]))
+        gaps = [window["name"] for window, after in zip(ordered, ordered[1:]) if window["to_ps"] != after["from_ps"]]
+    if all(result["status"] == "measured" for result in run) and not gaps:
         length = sum(result["ns"] for result in run)
         whole = {"ns": length, "cycles": sum(int(result["cycles"]) for result in run)}
         for corner in corners:
@@ -375,7 +435,9 @@ def table(args):
             continue
         lines += row_lines(result["label"], result["cycles"], f"{result['ns']:.1f}", result["gate"], result)
     if whole:
-        lines += row_lines("whole run, length-weighted", whole["cycles"], f"{whole['ns']:.1f}", "-", whole)
+        lines += row_lines(whole_label, whole["cycles"], f"{whole['ns']:.1f}", "-", whole)
+    elif gaps:
+        lines.append(f"workload: not given, as the run leaves the workload after {gaps[0]}")
     else:
         lines.append("whole run: not given, as a window of the run was not measured")
     lines.append("")
@@ -403,12 +465,18 @@ def main():
 
     command = commands.add_parser("find", help="find the windows in the phase run's log")
     command.add_argument("--log", required=True)
+    command.add_argument("--require", action="append", default=[], metavar="WINDOW",
+                         help="a window that the run must reach, such as mbist")
+    command.add_argument("--only", action="append", default=[], metavar="WINDOW",
+                         help="a window to keep; the others are left out")
     command.add_argument("--out", required=True)
 
     command = commands.add_parser("simulate", help="count each window's activity")
-    command.add_argument("--windows", required=True)
-    command.add_argument("--log", required=True, help="the phase run's log, which each run must replay")
-    command.add_argument("--sim", required=True, help="simulator command with files and plusargs")
+    command.add_argument("--windows", action="append", required=True, help="windows of a phase run")
+    command.add_argument("--log", action="append", required=True,
+                         help="the phase run's log, which each window run must replay")
+    command.add_argument("--sim", action="append", required=True,
+                         help="the phase run's simulator command with files and plusargs")
     command.add_argument("--sim-from", required=True, help="activity options, from the window's start")
     command.add_argument("--sim-to", required=True, help="options that end the run at the window's end")
     command.add_argument("--sim-timeout", required=True, help="status line of a run ended at the window's end")
@@ -423,8 +491,12 @@ def main():
     command.add_argument("--slow", required=True)
     command.add_argument("--out", required=True)
 
+    command = commands.add_parser("merge", help="join the windows of several phase runs")
+    command.add_argument("--windows", action="append", required=True)
+    command.add_argument("--out", required=True)
+
     args = parser.parse_args()
-    {"find": find, "simulate": simulate, "table": table}[args.command](args)
+    {"find": find, "simulate": simulate, "merge": merge, "table": table}[args.command](args)
 
 
 if __name__ == "__main__":
