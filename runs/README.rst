@@ -22,6 +22,7 @@ Run Commit   Stage reached             WNS     TNS     Hold   Overflow DRC  Core
 14  772a805  sign-off, SIGNOFF PASS    +0.492  0.000   +0.096 0        0    2186 x 1448
 15  37c82c6  release, SIGNOFF PASS     +0.492  0.000   +0.096 0        0    2186 x 1448
 16  a0b0af5  1.0 bench and mutants     --      --      --     --       --   2186 x 1448
+17  86a8d4c  1.1 ECO, sign-off items   +0.159  0.000   +0.055 0        0    2186 x 1448
 === ======== ========================= ======= ======= ====== ======== ==== ================
 
 Run 07's DRC count is the two global density rules that ``signoff/pending``
@@ -37,7 +38,9 @@ run that passes. Runs 08 and 09 are analyses of run 07's layout (floorplan
 views, and power by operating phase), run 13 measures the fill's effect on
 timing, and doc/retiming.rst analyses the MAC pipelines. Runs 10 to 15
 rebuild that layout byte for byte, so the analyses hold for them too. Run 16
-renews only the 1.0 testbench's function checks, on the same design.
+renews only the 1.0 testbench's function checks, on the same design. Run 17
+is the first layout of release 1.1, by ECO on the 1.0 layout, signed off
+without the bench items, and run 19 gives its power by phase.
 
 Hold before the clock tree is not meaningful; it is listed for completeness.
 Overflow and DRC need global and detailed routing, which runs 01 and 02 did
