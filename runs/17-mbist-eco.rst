@@ -116,9 +116,21 @@ First sign-off of the layout
 
 ``signoff run signoff/rouen_che_mbist.toml --only`` with every item but the
 bench, coverage, mutants and gate-level runs, on the layout of commit
-86a8d4c, passed everything that it ran (DRC still running when this was
-written is given in run 18). An earlier layout of the same run had failed
-two items, which the margins and the placement seeds above mended::
+86a8d4c, passed every item that it ran but ``goals``, which had no bench
+figure to judge::
+
+    PASS  frozen       6 of 6 items passed, 204 s
+    PASS  equiv        6 of 6 items passed, 315 s
+    PASS  power        4 of 4 items passed, 474 s
+    PASS  rtl          7 of 7 items passed, 594 s
+    PASS  lvs          11 of 11 items passed, 760 s
+    PASS  drc          3 of 3 items passed, 2234 s
+    ERROR goals        2 of 4 items passed, 0 s
+            error bench_mbist_cycles: this run measured no figure bench_mbist_cycles; ...
+    PASS  faults       4 of 4 items passed, 57 s
+
+An earlier layout of the same run had failed two items, which the margins
+and the placement seeds above mended::
 
     fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_jd_port.u_comb_collar._0466_/X 304.8 fF (at most 300)
     fail slew/func/typ_1p20V_25C: 250.72 ps (at most 150), u_jd_port.u_comb_collar.data_q[36]$_DFF_PN0_/CLK
@@ -126,8 +138,8 @@ two items, which the margins and the placement seeds above mended::
 ==================================== ============== ==============
 Figure                               Release 1.0    This layout
 ==================================== ============== ==============
-setup slack, sign-off                +0.492 ns      +0.296 ns
-hold slack, sign-off                 +0.096 ns      +0.095 ns
+setup slack, sign-off                +0.492 ns      +0.159 ns
+hold slack, sign-off                 +0.096 ns      +0.055 ns
 core skew, own check, slow / fast    0.359 / 0.137  0.366 / 0.143
 scan chains                          1,030 to 1,031 1,156 to 1,158
 static IR drop, VDD / VSS            0.050%         0.09% / 0.06%
@@ -138,3 +150,10 @@ power, sign-off workload             20.7 mW        97.3 mW
 
 The power figure is that of the memory test's window, on which the ECO's
 sign-off judges power and drop, against the whole warm-up workload in 1.0.
+The worst setup path is the command from the controller to the combined
+memory's collar (``u_mbist.background[0]`` to
+``u_jd_port.u_comb_collar.data_q[55]``), about 1.5 mm across the die. The
+worst hold path is a 1.0 scan link into the correlation memory's data-out
+register (``u_matrix.ant1_im_biased[19]`` to ``u_jd_port.corr_dout_q[29]``,
+fast corner), whose clock the memory test's trees load, so its margin falls
+from 0.096 to 0.055 ns.
