@@ -155,5 +155,5 @@ memory's collar (``u_mbist.background[0]`` to
 ``u_jd_port.u_comb_collar.data_q[55]``), about 1.5 mm across the die. The
 worst hold path is a 1.0 scan link into the correlation memory's data-out
 register (``u_matrix.ant1_im_biased[19]`` to ``u_jd_port.corr_dout_q[29]``,
-fast corner), whose clock the memory test's trees load, so its margin falls
-from 0.096 to 0.055 ns.
+fast corner), whose clock the memory test's trees load. The smallest hold
+margin falls from 0.096 ns in 1.0, on another path, to 0.055 ns.
