@@ -13,3 +13,20 @@ rouen_che,setup_slack_ns,0.491684
 rouen_che,synth_cells,38396
 rouen_che,timed_endpoints,45207
 rouen_che,wire_length_um,2.41553e+06
+rouen_che_mbist,bench_mbist_cycles,35862
+rouen_che_mbist,bench_mbist_end_ns,294180
+rouen_che_mbist,bench_mbist_start_ns,2561
+rouen_che_mbist,bench_warmup_cycles,22003
+rouen_che_mbist,cell_area_um2,1.02023e+06
+rouen_che_mbist,core_area_um2,3.16534e+06
+rouen_che_mbist,die_area_um2,3.24457e+06
+rouen_che_mbist,excepted_endpoints,9511
+rouen_che_mbist,exceptions,14
+rouen_che_mbist,hold_slack_ns,0.054638
+rouen_che_mbist,max_delays_ns,48.138
+rouen_che_mbist,period_ns,8.138
+rouen_che_mbist,power_mw,97.2783
+rouen_che_mbist,setup_slack_ns,0.159067
+rouen_che_mbist,synth_cells,43209
+rouen_che_mbist,timed_endpoints,52722
+rouen_che_mbist,wire_length_um,3.76513e+06
