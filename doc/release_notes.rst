@@ -100,8 +100,38 @@ release 1.0, which the 1.0 flow rebuilds unchanged: ports, pins, pin order,
 outline and the place of every 1.0 cell stay as they are, and the 1.1
 abstract is byte for byte the 1.0 one, so the chip's floorplan and its copy
 of the 1.0 abstract still fit. Its sign-off configuration is
-``signoff/rouen_che_mbist.toml``. The commit, the runs and the checksums of
-the GDS and netlist are given below once the release run has passed.
+``signoff/rouen_che_mbist.toml``.
+
+Release 1.1 is the layout of commit 8846067, whose design files are those of
+commit 2920b75. Run 18 (runs/18-signoff-1.1.rst) signed off both releases
+from an empty build folder with the kit's extra DRC rules, and run 20
+(runs/20-release-1.1.rst), from a clean checkout into an empty build folder,
+gave SIGNOFF PASS for ``rouen_che`` and ``rouen_che_mbist`` with the release
+bars. The views below are what ``make signoff`` and ``make eco-handoff``
+write into ``build/eco/mbist/handoff/`` and ``build/eco/mbist/flow/final/``.
+The abstract, the timing views and the constraints are committed in
+``handoff/mbist/`` and compared by every sign-off run of the ECO
+(``[[rebuilt]]``).
+
+=============================== ============ =================================================================
+View                            Committed    SHA-256
+=============================== ============ =================================================================
+``rouen_che.lef``               yes          b7c29e14c15596fbd4193ffef1a795d4ee3bd67eace6f33234e9221338ad3039
+``rouen_che_slow.lib``          yes          bb0a772ad1c88fdb589ab970667460e9b74a0f13400459c1d70d0a3b9d5bd0b2
+``rouen_che_fast.lib``          yes          e8e76d4d4788f1727d42c953db4f38d19a08f6be06edbd009e3ff2c472817c72
+``rouen_che_func.sdc``          yes          6747e2d78fb69167460d8d9c0757bcbc2213d6789624b09ef9275eb5f7738dde
+``rouen_che_shift.sdc``         yes          5e57248b3293a84d8a69d16a580b3d23e42b876271a079616324ef57a2480a29
+``rouen_che.v``                 no           8ded4dda6982b8784558b8d8134060d0113e470658a20351bed474c7a19093ec
+``rouen_che_slow.spef``         no           48a3626e0d4f71e57864fcda015f51a238d5404e785eede2ea25b5b97781ed02
+``rouen_che_fast.spef``         no           eb12ab10751e127a3e953657ca9e17336a248f8cd6e7ec500c788aaf770bef3a
+``rouen_che.gds``               no           ef0e497c781f82ea40c91dbd90b9f1744a3c16cefdf5b7a3a56562ebba086a3a
+=============================== ============ =================================================================
+
+The GDS checksum is that of run 20's file. As for 1.0, a rebuild stamps a
+new time into the GDS header, and run 18's GDS equals it cell by cell and
+shape by shape. The netlist and SPEF files of runs 18 and 20 are equal byte
+for byte. Each timing view is written in a session of its own, with only
+its corner loaded, so the fast view carries the fast corner's delays.
 
 What changed from 1.0
 ---------------------

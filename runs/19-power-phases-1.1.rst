@@ -8,7 +8,8 @@ bench runs on the 1.1 netlist, because activity counting slows a run from
 its start and either test ahead of the other would add its length to every
 window run. The 1.0 windows then fall on the same core edges as in 1.0, and
 the memory-test window is the 35,846 cycles of ``u_mbist``'s busy register.
-The layout is run 18's (commit d6dea67), with its extracted parasitics. A
+The layout, built here on commit d6dea67, is that of runs 18 and 20, which
+rebuilt it byte for byte, with its extracted parasitics. A
 run that never reaches the memory test is refused before any window run::
 
     FAIL power windows: build/eco/mbist/power/bad/mbist/phases.log never reaches required window mbist

@@ -23,6 +23,8 @@ Run Commit   Stage reached             WNS     TNS     Hold   Overflow DRC  Core
 15  37c82c6  release, SIGNOFF PASS     +0.492  0.000   +0.096 0        0    2186 x 1448
 16  a0b0af5  1.0 bench and mutants     --      --      --     --       --   2186 x 1448
 17  86a8d4c  1.1 ECO, sign-off items   +0.159  0.000   +0.055 0        0    2186 x 1448
+18  2920b75  1.0 and 1.1, SIGNOFF PASS +0.159  0.000   +0.055 0        0    2186 x 1448
+20  8846067  release, SIGNOFF PASS     +0.159  0.000   +0.055 0        0    2186 x 1448
 === ======== ========================= ======= ======= ====== ======== ==== ================
 
 Run 07's DRC count is the two global density rules that ``signoff/pending``
@@ -40,7 +42,10 @@ timing, and doc/retiming.rst analyses the MAC pipelines. Runs 10 to 15
 rebuild that layout byte for byte, so the analyses hold for them too. Run 16
 renews only the 1.0 testbench's function checks, on the same design. Run 17
 is the first layout of release 1.1, by ECO on the 1.0 layout, signed off
-without the bench items, and run 19 gives its power by phase.
+without the bench items, and run 19 gives its power by phase. Run 18 is the
+record run of both releases from an empty build folder, and its row gives
+release 1.1's figures (1.0's equal run 14's). Run 20 is the release run of
+both, which rebuilt run 18's layouts byte for byte but for the GDS header.
 
 Hold before the clock tree is not meaningful; it is listed for completeness.
 Overflow and DRC need global and detailed routing, which runs 01 and 02 did
