@@ -54,7 +54,7 @@ mbist-function-check: eco-src
 	$(SIGNOFF_MBIST) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mbist_function
 
 ci: model-check function-check place check-floorplan test-floorplan-check equivalence early-check \
-		mbist-function-check bist-clock-check test-bist-clock-check
+		mbist-function-check bist-clock-check test-bist-clock-check eco-equivalence
 	@echo "ci: every step passed"
 
 .PHONY: model-check function-check early-check mbist-function-check

@@ -99,6 +99,7 @@ Not checked
 
 The bench's BUSY length is seen through the register port only, to about 20
 cycles (the SRAM model checks the edges). The sign-off's RTL equivalence
-settles 556 compare points of 29,466 by random cycles, and the placed
-netlist that CI proves equal to its RTL is 1.0's alone. Power and IR drop leave out glitches
+settles 556 compare points of 29,466 by random cycles. At this run the
+equivalence proof that CI runs covered 1.0's placed netlist alone, and run
+21 adds the proof of this run's 1.1 netlist. Power and IR drop leave out glitches
 and the floating fill.

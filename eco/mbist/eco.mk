@@ -193,3 +193,5 @@ doc/images/rouen_che_mbist.png: $(ECO_FLOW)/final/rouen_che.def $(ECO_FLOW)/impo
 
 .PHONY: eco-picture
 eco-picture: doc/images/rouen_che_mbist.png
+
+include tools/eco_equivalence.mk
