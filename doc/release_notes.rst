@@ -102,11 +102,12 @@ abstract is byte for byte the 1.0 one, so the chip's floorplan and its copy
 of the 1.0 abstract still fit. Its sign-off configuration is
 ``signoff/rouen_che_mbist.toml``.
 
-Release 1.1 is the layout of commit 8846067, whose design files are those of
+Release 1.1 is the layout of commit c5c10c6, whose design files are those of
 commit 2920b75. Run 18 (runs/18-signoff-1.1.rst) signed off both releases
-from an empty build folder with the kit's extra DRC rules, and run 20
-(runs/20-release-1.1.rst), from a clean checkout into an empty build folder,
-gave SIGNOFF PASS for ``rouen_che`` and ``rouen_che_mbist`` with the release
+from an empty build folder with the kit's extra DRC rules. Runs 20 and 22
+(runs/20-release-1.1.rst, runs/22-release-1.1-final.rst), on commits 8846067
+and c5c10c6, each from a clean checkout into an empty build folder, gave
+SIGNOFF PASS for ``rouen_che`` and ``rouen_che_mbist`` with the release
 bars. The views below are what ``make signoff`` and ``make eco-handoff``
 write into ``build/eco/mbist/handoff/`` and ``build/eco/mbist/flow/final/``.
 The abstract, the timing views and the constraints are committed in
@@ -124,13 +125,13 @@ View                            Committed    SHA-256
 ``rouen_che.v``                 no           8ded4dda6982b8784558b8d8134060d0113e470658a20351bed474c7a19093ec
 ``rouen_che_slow.spef``         no           48a3626e0d4f71e57864fcda015f51a238d5404e785eede2ea25b5b97781ed02
 ``rouen_che_fast.spef``         no           eb12ab10751e127a3e953657ca9e17336a248f8cd6e7ec500c788aaf770bef3a
-``rouen_che.gds``               no           ef0e497c781f82ea40c91dbd90b9f1744a3c16cefdf5b7a3a56562ebba086a3a
+``rouen_che.gds``               no           95a6448f60ac61af12bd7081776327031e4e70ff534bc565d7a44274ea15f904
 =============================== ============ =================================================================
 
-The GDS checksum is that of run 20's file. As for 1.0, a rebuild stamps a
-new time into the GDS header, and run 18's GDS equals it cell by cell and
-shape by shape. The netlist and SPEF files of runs 18 and 20 are equal byte
-for byte. Each timing view is written in a session of its own, with only
+The GDS checksum is that of run 22's file. As for 1.0, a rebuild stamps a
+new time into the GDS header, and the GDS files of runs 18, 20 and 22 are
+equal cell by cell and shape by shape. Their netlist and SPEF files are
+equal byte for byte. Each timing view is written in a session of its own, with only
 its corner loaded, so the fast view carries the fast corner's delays.
 
 What changed from 1.0

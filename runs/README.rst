@@ -26,6 +26,7 @@ Run Commit   Stage reached             WNS     TNS     Hold   Overflow DRC  Core
 18  2920b75  1.0 and 1.1, SIGNOFF PASS +0.159  0.000   +0.055 0        0    2186 x 1448
 20  8846067  release, SIGNOFF PASS     +0.159  0.000   +0.055 0        0    2186 x 1448
 21  1254974  1.1 netlist equivalence   --      --      --     --       --   2186 x 1448
+22  c5c10c6  release, SIGNOFF PASS     +0.159  0.000   +0.055 0        0    2186 x 1448
 === ======== ========================= ======= ======= ====== ======== ==== ================
 
 Run 07's DRC count is the two global density rules that ``signoff/pending``
@@ -47,7 +48,8 @@ without the bench items, and run 19 gives its power by phase. Run 18 is the
 record run of both releases from an empty build folder, and its row gives
 release 1.1's figures (1.0's equal run 14's). Run 20 is the release run of
 both, which rebuilt run 18's layouts byte for byte but for the GDS header.
-Run 21 proves run 18's 1.1 netlist equal to the patched RTL.
+Run 21 proves run 18's 1.1 netlist equal to the patched RTL. Run 22 is the
+release run of the final commit, with the same result as run 20.
 
 Hold before the clock tree is not meaningful; it is listed for completeness.
 Overflow and DRC need global and detailed routing, which runs 01 and 02 did
