@@ -30,6 +30,7 @@ include flow/fill_timing.mk
 include flow/formal.mk
 include eco/mbist/eco.mk
 include eco/mbist/power.mk
+include eco/mbist_gating/eco.mk
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
