@@ -54,8 +54,21 @@ SIGNOFF_MBIST := signoff run signoff/rouen_che_mbist.toml -j $(THREADS)
 mbist-function-check: eco-src
 	$(SIGNOFF_MBIST) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mbist_function
 
-ci: model-check function-check place check-floorplan test-floorplan-check equivalence early-check \
-		mbist-function-check bist-clock-check test-bist-clock-check eco-equivalence
+# The clock gating ECO's sources, bench and layout checks
+SIGNOFF_GATING := signoff run signoff/rouen_che_mbist_gating.toml -j $(THREADS)
+
+gating-function-check: gating-src
+	$(SIGNOFF_GATING) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/gating_function
+
+# The function checks of the three releases and their layouts run side by side
+ci-functions: model-check function-check mbist-function-check gating-function-check
+
+ci-layouts: place check-floorplan test-floorplan-check equivalence early-check bist-clock-check \
+		test-bist-clock-check eco-equivalence gating-bist-clock-check gating-latency gating-equivalence
+
+ci:
+	$(MAKE) eco-src gating-src
+	$(MAKE) -j2 ci-functions ci-layouts
 	@echo "ci: every step passed"
 
-.PHONY: model-check function-check early-check mbist-function-check
+.PHONY: model-check function-check early-check mbist-function-check gating-function-check ci-functions ci-layouts

@@ -184,3 +184,4 @@ signoff-mbist-gating: $(GATING_FLOW)/final/rouen_che.gds $(GATING_FLOW)/final/ti
 	exit $$status
 
 .PHONY: signoff-mbist-gating
+include tools/gating_equivalence.mk
