@@ -31,6 +31,7 @@ include flow/formal.mk
 include eco/mbist/eco.mk
 include eco/mbist/power.mk
 include eco/mbist_gating/eco.mk
+include eco/mbist_gating/power.mk
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
@@ -64,7 +65,8 @@ gating-function-check: gating-src
 ci-functions: model-check function-check mbist-function-check gating-function-check
 
 ci-layouts: place check-floorplan test-floorplan-check equivalence early-check bist-clock-check \
-		test-bist-clock-check eco-equivalence gating-bist-clock-check gating-latency gating-equivalence
+		test-bist-clock-check eco-equivalence gating-bist-clock-check gating-latency test-gating-latency-check gating-toggle-check \
+		test-gating-toggle-check gating-equivalence
 
 ci:
 	$(MAKE) eco-src gating-src

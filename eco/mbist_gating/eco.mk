@@ -185,3 +185,16 @@ signoff-mbist-gating: $(GATING_FLOW)/final/rouen_che.gds $(GATING_FLOW)/final/ti
 
 .PHONY: signoff-mbist-gating
 include tools/gating_equivalence.mk
+
+# Refuse a unit that comes early
+# The controller's 1.2 latency is taken 50 ps below its 1.1 latency.
+test-gating-latency-check: $(GATING_FLOW)/latency_start.tsv scripts/compare_latency.py
+	@echo "latency check with u_mbist 50 ps early, which must fail"
+	@awk '$$1 == "u_mbist" { $$3 = sprintf("%.4f", $$3 - 0.05) } { print }' $< > $(GATING_DIR)/latency_early.tsv
+	@if python3 scripts/compare_latency.py --before $< --after $(GATING_DIR)/latency_early.tsv \
+			--out $(GATING_DIR)/latency_early.rpt > $(GATING_DIR)/latency_early.log 2>&1; then \
+		echo "the check passed an early unit"; exit 1; fi
+	@grep '^FAIL latency early: u_mbist' $(GATING_DIR)/latency_early.log
+	@echo "the check refused the early unit"
+
+.PHONY: test-gating-latency-check
