@@ -281,3 +281,86 @@ views. Bench runs are named by their plusargs in ``eco/mbist/design.json``.
        choice and the cells are counted.
      - sign-off hold at both corners in both modes on the ECO's layout, and
        the scan shift check through every chain
+
+Release 1.2
+-----------
+
+The plan for release 1.2, which gates the memory test's clocks, changes the
+clock structure of the memory test. It was reviewed against the requirements
+and the earlier plans by one reviewer who had no part in it, looking across
+ordinary operation, mode changes and budgets, with the cell figures checked
+in the kit's Liberty views. No serious fault was found. The tests named
+below are additions of the 1.2 testbench patch, which leaves the locked
+testbench files of releases 1.0 and 1.1 as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MG-1
+     - The plan argued that gating is transparent from the units' inputs,
+       not from their registers. A collar register whose next state reads
+       busy would take its last value at the edge at which busy falls and,
+       gated, keep it where 1.1 would clear it one edge later. A second
+       test without a reset, with SELECT leaving out the SRAM that failed
+       the first, would then show that SRAM's old fail record. The locked
+       memory-test runs all start from reset and would pass.
+     - medium
+     - Transparency is checked register by register. No register of a unit
+       may change while its gate enable is low, except the compare
+       registers that the specification lists with the reason why nothing
+       uses them.
+     - the 1.2 testbench's assertion for each unit, run on the 1.2 RTL and,
+       with the same enables computed in the testbench, on the 1.1 RTL; a
+       run of two tests back to back without a reset, the second with
+       SELECT leaving out the SRAM that failed the first, checked against
+       the model
+   * - MG-2
+     - The only last-read fault sat in an impulse-response bank, behind the
+       engine gate. A sample bank's collar whose gate closed before the
+       last compare would lose a fault in the last read of the last
+       element, MBIST_FAIL would report a pass, and the locked testbench
+       would still pass.
+     - medium
+     - Last-read faults are planted in one sample bank and in one of the JD
+       port's memories as well, whose collars' gates close on busy alone.
+     - two planted-fault runs of the 1.2 testbench, checked against the
+       model
+   * - MG-3
+     - The plan called the testbench locked and then added an assertion to
+       it. Its toggle check on the power run let every unit's gated clock
+       toggle at register writes, so a collar gate wired to the
+       controller's enable would have passed.
+     - minor
+     - The locked testbench files stay unchanged, and the 1.2 patch only
+       adds new files or new lines. The toggle check is made per unit. A
+       collar's gated clock may toggle only inside the memory-test window,
+       and the controller's only there and at register writes.
+     - the lock check in CI; the toggle check for each unit on the power
+       by phase (``make gating-power-phases``)
+   * - MG-4
+     - Matched to the mean of the 1.0 leaves, a collar 40 ps late in 1.1
+       could end 30 ps early in 1.2. Its pin registers would then launch
+       70 ps earlier against ``A_CLK``, and the hold repair at the test pins
+       would need new delay cells on up to 73 pins of one collar, in rows
+       that 1.1 had already filled.
+     - minor
+     - Each unit is brought back to its own 1.1 latency, 0 to 30 ps late at
+       the slow corner and never early. Setup at the test pins has
+       nanoseconds to spare. As built, no unit is early, two lie in the
+       window and five are 35 to 78 ps late, which stands open with its
+       cause (specification, Layout of the clock gates).
+     - ``make gating-latency``, which fails on an early unit; the run
+       record's table of each unit's latency in 1.1 and 1.2 at both
+       corners; sign-off hold at both corners in both modes on the ECO's
+       layout
+
+Checked and found sound in this review: the start of a test, the drain,
+the two gates in series on the impulse-response collars, refusals, register
+reads, each reset in mid-test, a start in the first cycle after reset, scan
+shift and capture, and glitches on the enables.

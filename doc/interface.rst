@@ -326,3 +326,9 @@ DONE, the FAIL bits and the MBIST_FAIL registers hold until the next START
 that is taken or the next core reset. The memories' contents after a test are
 undefined for the function, which writes every word before it reads it, so a
 warm-up after a test gives the same results as one after reset.
+
+Release 1.2 stops the memory test's internal clocks outside a test and
+changes nothing that you see at the block's boundary. The ports, pins,
+registers, fields and reset values, the timing of a test (specification,
+Timing of a test) and the results are those of release 1.1, and so is every
+outcome in the table above.

@@ -292,8 +292,9 @@ The clocks are asynchronous. The core clock has a free branch (capture, sample
 banks and their write side, JD port, registers, crossing and sequencer) and the
 engine gate, placed near the root, below which sit the ring, lane, shadow and
 data-out gates. Table writes use gates on the free branch, so writes during DRX
-take effect. Every gate is ``sg13g2_slgcp_1`` behind ``che_clock_gate``, with
-its test enable on ``scan_en``.
+take effect. Release 1.2 adds a gate at the head of each memory-test unit's
+clock (Clock gating of the memory test). Every gate is ``sg13g2_slgcp_1``
+behind ``che_clock_gate``, with its test enable on ``scan_en``.
 
 Each domain has its own reset, asserted asynchronously and released through a
 two-flop reset synchronizer, which ``scan_mode`` bypasses. The effect of each
@@ -342,7 +343,8 @@ load the registers, drive a known warm-up through the sample port, and
 compare the timing correction and the matrix set with the reference model's.
 That run reaches only the words that a warm-up uses, with data set by the
 channel. Release 1.1 adds the memory built-in self-test described in the
-next section, as a functional change to the 1.0 layout.
+next section, as a functional change to the 1.0 layout, and release 1.2
+stops its clocks outside a test.
 
 Memory built-in self-test
 -------------------------
@@ -511,6 +513,115 @@ memories' contents are then undefined. They hold nothing that the function
 reads before writing it. A reset of the register side alone leaves the test
 running.
 
+Clock gating of the memory test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 the memory test's 1,013 registers are clocked whether a test
+runs or not. They add 7 to 11 mW to every operating phase at the typical
+corner, and DRX capture with the engine gate off rises from 5.53 mW to
+12.81 mW. Release 1.2 stops their clocks outside a test. Ports, registers,
+modes and the timing of a test stay as in release 1.1.
+
+Each of the seven memory-test units has one clock gate, ``u_test_gate``, at
+the head of its own clock. It is the 1.0 wrapper ``che_clock_gate``
+(``sg13g2_slgcp_1``), and its test enable is ``scan_en``, as on the 1.0
+gates, so that shift clocks every scan flop. The gate sits at the unit's tap
+on the 1.0 tree, ahead of the delay buffers that release 1.1 put between the
+tap and the unit's root, so the wire from the tap to the unit stops as well.
+The impulse-response collars hang below the engine gate, so their clock
+passes two gates in series.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Unit
+     - Gate enable
+     - Why the enable is enough
+   * - ``u_mbist``
+     - ``busy``, or a register write (``acc_en && acc_write``)
+     - Between tests the controller's registers change only at a register
+       write. SELECT is taken, the refused flag is set or cleared, and
+       START is taken at an edge at which busy is still low.
+   * - ``u_sample_mem.u_smp_collar0``, ``u_sample_mem.u_smp_collar1``,
+       ``u_jd_port.u_comb_collar``, ``u_jd_port.u_corr_collar``
+     - ``busy``
+     - A collar clears its result one edge after START, when busy is
+       already high, and keeps the first failing read at the edge at which
+       busy falls, which busy still enables. Between tests its command
+       inputs are zero.
+   * - ``u_ir_collar0``, ``u_ir_collar1``
+     - ``busy``, behind the engine gate
+     - As for the other collars. The engine gate's enable is still the OR
+       of the sequencer's enable and busy, so the engine branch runs for
+       the whole test.
+
+The gate's latch takes the enable while the clock is low. The edge at which
+busy falls therefore still reaches the unit, and the next edge is stopped.
+After START the collars are clocked from E(s+1) on.
+
+Release 1.1 clocks every unit between tests, so a register that changed
+there would keep another value in release 1.2. From the edge at which BUSY
+falls, E(s+35,846), the registers of the seven units hold their values
+until the next START or register write:
+
+- The controller's command registers are zero from the edge after the last
+  operation, and its test enable from the edge after that. Its step
+  counters stop with ``running`` low, its drain register is empty, and
+  ``busy``, ``done`` and ``clear`` change next at START.
+- The collars' pin registers take the zero command one edge later, so
+  ``A_BIST_EN`` is low from E(s+35,844).
+- The read pipeline behind the pins (``read_memory``, ``read_dout``,
+  ``read_compare`` and the address, element and background that travel
+  with them) is empty from the fifth edge after the last operation, which
+  is the edge at which BUSY falls.
+- The fail records hold, because ``clear`` and ``mismatch`` are both 0.
+
+The compare registers of each collar are the only exception. In release 1.2
+they keep their last value while the gate is closed, where release 1.1
+went on loading them.
+
+=============================== =====================================================
+Register                        Why nothing uses it between tests
+=============================== =====================================================
+``byte_any``, ``byte_all``      They sample the SRAM's data-out register every cycle,
+(every collar)                  which changes whenever the function reads that SRAM.
+                                Outside a test ``read_compare`` is 0, so
+                                ``mismatch`` is 0 and the fail record cannot change.
+                                A new test clocks them again from E(s+1), long before
+                                the first read reaches the compare stage. The first
+                                operation, at E(s+4), is a write of M0, and the first
+                                read follows 512 cycles later.
+=============================== =====================================================
+
+The gate is latch-based, so its enable is timed as a clock-gating check
+against the gate's own clock pin. That pin sees the clock earlier than the
+unit's registers by the delay of the unit's tree, and the enable has that
+much less time than a register's input would have. Busy is a core-clock
+register's output. The register-port write strobe is formed from the
+crossing's core-side registers and its held write bit, which comes from the
+register side and is stable for the whole access. That bit's path is bounded
+like every other path from the register side into the core.
+
+A core reset clears busy asynchronously and closes every gate. Every
+memory-test register has an asynchronous reset, so no register needs a
+clock edge to reach its reset value. MBIST_STATUS, MBIST_FAIL and SELECT are
+read through the register port by combinational selection of register
+outputs, so a read needs no clock in the memory-test units either.
+
+The power budgets of release 1.2 hold at the typical corner, 1.20 V 25 C,
+for the windows of the power by phase (``make gating-power-phases``). They
+are measured with the workload and the windows of releases 1.0 and 1.1, on
+the 1.2 netlist and its extracted parasitics.
+
+=================================== =================================================
+Window                              Budget for release 1.2
+=================================== =================================================
+DRX capture, engine gate off        at most 5.81 mW (1.0's 5.53 mW plus 5%)
+every other window of release 1.0   at most its 1.0 figure plus 5%
+memory test                         at most 97.63 mW (1.1's 96.66 mW plus 1%)
+=================================== =================================================
+
 Faults planted in verification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -535,7 +646,10 @@ bit coupling    the same, with a1 = a2 and i and j different bits of one word
 last read       the last test read that the macro samples, M5 of its last
                 background at address 511, returns bit i inverted; nothing else
                 is changed. It is planted in an impulse-response bank, so that
-                the compare after the last read, on the engine branch, is tested
+                the compare after the last read, on the engine branch, is tested.
+                Release 1.2 plants it in a sample bank and in one of the JD
+                port's memories as well, whose collars' gates close on busy
+                alone
 =============== ===================================================================
 
 The memories start from an unknown state, so the model starts each word at
@@ -579,6 +693,72 @@ every 1.0 cell stay as they are (``make eco-final``, scripts in
    does it, and repair then alternate until the new paths meet timing.
 #. Fill, the final checks, extraction, the GDS and the hand-off views are
    made by the 1.0 flow's own scripts on the ECO's database.
+
+Layout of the clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is laid out by ECO on the routed 1.1 database, so that ports,
+pins, outline and the place of every 1.1 cell stay as they are. Its patch
+and settings are in ``eco/mbist_gating/``. The steps are:
+
+#. The RTL with the 1.1 patch and then the 1.2 patch is synthesized as for
+   1.1. The seven gates, their enable logic and the enable's buffers are
+   the only new cells, fewer than 100 in all.
+#. Each gate is placed at its unit's tap. Its clock pin takes the tap net,
+   and its output drives what the tap drove in 1.1.
+#. Each unit's latency is brought back towards its 1.1 value, as described
+   below. A delay buffer that this removes is listed as an exception of the
+   frozen placement, with its reason.
+#. The enables are routed from the controller's busy register, with buffers
+   where the seven gates need them. Setup and hold are repaired on
+   extracted parasitics with every 1.1 cell locked, and the 1.1 flow's
+   final stages make the routed database, the fill and the GDS.
+
+The gate adds its own delay to the unit's clock, about 0.2 ns at the slow
+corner with the short wire that it drives here. The 1.1 layout meets the
+hold that the test pins need (about 1.0 ns at the slow corner and 0.4 ns at
+the fast corner on data and address) with delay cells sized for the 1.1
+latency, and the compare stage's hold rests on it too. A unit that came
+earlier would eat into that margin and need new delay cells in rows that
+release 1.1 has filled, while setup at the test pins has nanoseconds to
+spare. Each unit is therefore aimed at its own 1.1 latency, 0 to 30 ps late
+at the slow corner, and it must not be earlier at either corner.
+
+The gates stage (``eco/mbist_gating/gates.tcl`` and ``tune.tcl``) first
+times each unit on global routes with the gate at its 1.1 tap. It then tries
+settings in rounds, each made of a 1.0 net of the unit's own branch and the
+number of 1.1 buffers that the gate bypasses. A net is tapped at its pin
+nearest the buffer that the gate drives, and the gate is placed beside that
+pin, so that an earlier net is reached through its own driver's wire and
+the gate still drives only a short wire. Each unit keeps the setting that
+comes nearest the middle of its window, and a unit that is early is moved
+away from its buffer until the longer wire makes up the difference.
+``make gating-latency`` compares the result with the 1.1 layout on the
+extracted parasitics of both, and fails if a unit is early.
+
+The mean clock latency of each unit's registers, in ns, on the extracted
+parasitics of sign-off, is:
+
+=================================== ======== ======== ======== ========
+Unit                                1.1 slow 1.2 slow 1.1 fast 1.2 fast
+=================================== ======== ======== ======== ========
+``u_mbist``                         1.979    2.030    0.713    0.736
+``u_sample_mem.u_smp_collar0``      1.956    1.978    0.696    0.709
+``u_sample_mem.u_smp_collar1``      1.933    1.948    0.699    0.709
+``u_ir_collar0``                    1.883    1.947    0.680    0.704
+``u_ir_collar1``                    1.881    1.959    0.680    0.709
+``u_jd_port.u_comb_collar``         1.980    2.015    0.716    0.718
+``u_jd_port.u_corr_collar``         2.034    2.094    0.736    0.757
+=================================== ======== ======== ======== ========
+
+No unit is earlier than in release 1.1. Two units lie inside the window and
+five are 35 to 78 ps late at the slow corner, which is open. The 1.0 tree
+near the controller and the impulse-response collars has no net that is
+earlier by the gate's delay within reach of the unit, and those units had
+no delay buffer to remove. A later unit launches its paths later, which
+costs setup slack on paths that start in it and gives hold slack on paths
+that end in it. The block's setup slack stays positive (Release 1.2 in the
+README).
 
 Floorplan
 ---------
