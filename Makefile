@@ -31,6 +31,7 @@ include flow/formal.mk
 include eco/mbist/eco.mk
 include eco/mbist/power.mk
 include eco/mbist_gating/eco.mk
+include eco/mbist_gating/bench.mk
 include eco/mbist_gating/power.mk
 
 clean:
@@ -62,7 +63,8 @@ gating-function-check: gating-src
 	$(SIGNOFF_GATING) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/gating_function
 
 # The function checks of the three releases and their layouts run side by side
-ci-functions: model-check function-check mbist-function-check gating-function-check
+ci-functions: model-check function-check mbist-function-check gating-function-check gating-cases-check \
+		gating-bench gating-bench-1.1 test-gating-checker
 
 ci-layouts: place check-floorplan test-floorplan-check equivalence early-check bist-clock-check \
 		test-bist-clock-check eco-equivalence gating-bist-clock-check gating-latency test-gating-latency-check gating-toggle-check \
