@@ -67,12 +67,13 @@ ci-functions: model-check function-check mbist-function-check gating-function-ch
 		gating-bench gating-bench-1.1 test-gating-checker
 
 ci-layouts: place check-floorplan test-floorplan-check equivalence early-check bist-clock-check \
-		test-bist-clock-check eco-equivalence gating-bist-clock-check gating-latency test-gating-latency-check gating-toggle-check \
-		test-gating-toggle-check gating-equivalence
+		test-bist-clock-check eco-equivalence gating-bist-clock-check gating-latency test-gating-latency-check \
+		gating-equivalence
 
 ci:
 	$(MAKE) eco-src gating-src
 	$(MAKE) -j2 ci-functions ci-layouts
+	$(MAKE) gating-toggle-check test-gating-toggle-check
 	@echo "ci: every step passed"
 
 .PHONY: model-check function-check early-check mbist-function-check gating-function-check ci-functions ci-layouts

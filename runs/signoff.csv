@@ -30,3 +30,20 @@ rouen_che_mbist,setup_slack_ns,0.159067
 rouen_che_mbist,synth_cells,43209
 rouen_che_mbist,timed_endpoints,52722
 rouen_che_mbist,wire_length_um,3.76513e+06
+rouen_che_mbist_gating,bench_mbist_cycles,35862
+rouen_che_mbist_gating,bench_mbist_end_ns,294180
+rouen_che_mbist_gating,bench_mbist_start_ns,2561
+rouen_che_mbist_gating,bench_warmup_cycles,22003
+rouen_che_mbist_gating,cell_area_um2,1.0205e+06
+rouen_che_mbist_gating,core_area_um2,3.16534e+06
+rouen_che_mbist_gating,die_area_um2,3.24457e+06
+rouen_che_mbist_gating,excepted_endpoints,9515
+rouen_che_mbist_gating,exceptions,14
+rouen_che_mbist_gating,hold_slack_ns,0.060722
+rouen_che_mbist_gating,max_delays_ns,48.138
+rouen_che_mbist_gating,period_ns,8.138
+rouen_che_mbist_gating,power_mw,97.3109
+rouen_che_mbist_gating,setup_slack_ns,0.153624
+rouen_che_mbist_gating,synth_cells,43188
+rouen_che_mbist_gating,timed_endpoints,52743
+rouen_che_mbist_gating,wire_length_um,3.76797e+06
