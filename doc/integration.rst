@@ -13,10 +13,12 @@ Views
 -----
 
 ``make handoff`` writes the views of release 1.0 into ``build/flow/handoff/``,
-and ``make eco-handoff`` those of release 1.1 into ``build/eco/mbist/handoff/``,
-with the same names. Release 1.1's abstract equals 1.0's byte for byte, so a
-chip floorplanned with 1.0 takes 1.1 without change. Its timing views and
-constraints are new (``handoff/mbist/``).
+``make eco-handoff`` those of release 1.1 into ``build/eco/mbist/handoff/``,
+and ``make gating-handoff`` those of release 1.2 into
+``build/eco/mbist_gating/handoff/``, with the same names. The abstracts of
+releases 1.1 and 1.2 equal 1.0's byte for byte, so a chip floorplanned with
+1.0 takes either without change. Their timing views and constraints are new
+(``handoff/mbist/`` and ``handoff/mbist_gating/``).
 
 ============================================= =================================
 View                                          Contents
@@ -265,11 +267,79 @@ never uses. The SRAMs draw about 55 mW during the test, more than the
 busiest warm-up phase, so the block's sign-off judges power and IR drop on
 the test (release notes, 1.1).
 
+Release 1.2
+-----------
+
+Release 1.2 stops the memory test's clocks outside a test (specification,
+Clock gating of the memory test). Nothing changes at the block's boundary:
+the ports, pins, pin order, outline, abstract, registers, modes and the
+timing of a test are those of release 1.1, and the chip needs no change to
+take it. What the chip sees change is power, and the timing views by a few
+tens of picoseconds.
+
+Power
+~~~~~
+
+The Liberty views carry no power figures, neither in 1.1 nor in 1.2: the
+timing-model writer puts out timing arcs and pin capacitances only. Take the
+block's power from the table below, the power by phase at the typical
+corner, 1.20 V 25 C (runs 09, 19 and 24), with the workload and windows of
+the specification's Power section. Run 24 gives the slow corner too.
+
+===================================== ======== ======== ======== ==========
+Window                                1.0 (mW) 1.1 (mW) 1.2 (mW) 1.2 budget
+===================================== ======== ======== ======== ==========
+reset and register set-up             4.93     12.21    5.05     5.18
+DRX capture                           5.53     12.81    5.62     5.81
+wake-up                               31.02    41.72    31.34    32.57
+warm-up correlation                   57.58    68.68    58.15    60.46
+warm-up tracking                      43.94    54.96    44.40    46.14
+warm-up matrix preparation            56.41    67.86    57.27    59.23
+warm-up wait for live entry           34.82    45.70    35.11    36.56
+live operation                        38.06    49.05    38.46    39.96
+DRX capture, engine gate forced on    32.67    43.44    32.96    34.30
+memory test                           --       96.66    96.69    97.63
+whole workload, length-weighted       21.02    30.01    21.26    --
+===================================== ======== ======== ======== ==========
+
+The memory test remains the block's highest draw, and the sign-off judges
+power and the block's static IR drop on it: 97.31 mW and 0.090% in run 25,
+as in 1.1. Size your supply for the memory-test figure, not for the warm-up
+phases.
+
+Timing views
+~~~~~~~~~~~~
+
+The clock gates add about 0.2 ns of insertion delay at the slow corner to
+the memory-test units, and the ECO takes most of it back. The block's mean
+clock arrival at the ``clk_core`` port registers moves by 0.021 ns slow and
+0.014 ns fast, and that of ``clk_reg`` not at all (sign-off's port skew
+item, run 25):
+
+============================== ========= ========= =========
+Mean clock arrival (ns)        1.0       1.1       1.2
+============================== ========= ========= =========
+``clk_core``, slow / fast      1.843 /   1.890 /   1.911 /
+                               0.786     0.806     0.820
+``clk_reg``, slow / fast       0.390 /   0.395 /   0.395 /
+                               0.164     0.166     0.166
+============================== ========= ========= =========
+
+Against the 1.1 views, the 1.2 views give ``clk_core``'s insertion delay up
+to 0.026 ns longer slow and 0.014 ns fast, and clock-to-output up to
+0.046 ns longer slow and 0.022 ns fast (at most 0.003 ns shorter). Setup
+constraints move by -0.027 to +0.014 ns and hold constraints by -0.013 to
++0.032 ns at the slow corner, and by about half that at the fast corner.
+Balance your clock tree to the 1.2 views and run your own timing with them.
+The 1.2 constraints differ from 1.1's only in the register named as the
+reference pin of the ``clk_core`` port budgets, which is the register
+nearest the new mean arrival; the ``clk_reg`` budgets are unchanged.
+
 Open items
 ----------
 
-The figures in this table are from runs 14 (release 1.0) and 18 (release
-1.1).
+The figures in this table are from runs 14 (release 1.0), 18 (release
+1.1) and 25 (release 1.2).
 
 ============================= =================================================
 Item                          Reason
@@ -282,9 +352,14 @@ equivalence                   The sign-off's RTL equivalence item settles some
                               placed netlist that CI runs covers every point.
 size                          The plan estimated about 32,000 placed cells.
                               Release 1.0 places 47,040 instances at 8 lanes,
-                              the smallest size, and release 1.1 places 52,738.
-                              The outline is frozen, so the die size given
-                              under Pins stands for both.
+                              the smallest size, release 1.1 places 52,738 and
+                              release 1.2 52,752. The outline is frozen, so the
+                              die size given under Pins stands for all three.
+latency window in 1.2         Five memory-test units end 35 to 78 ps later
+                              than in 1.1 at the slow corner, against the
+                              specification's window of 0 to 30 ps; none is
+                              early, and sign-off timing passes. Nothing at
+                              the ports depends on it.
 mutants                       One mutant survives the testbench. It changes a
                               branch of the sequencer that no input reaches,
                               which a formal proof shows (Rouen-CHE, Status).
