@@ -54,6 +54,14 @@ it stops before any run.
 Not covered: the simulation has no delays, so a glitch on an enable is not
 seen. The power runs hold one register write in the memory-test run and 46
 in the workload, and no second test; the MG-1 run of the testbench covers
-two tests in a row. The budget table reports a window over its budget but
-does not fail the target. The full run took 871 s with four one-thread
+two tests in a row. In this run the budget table reported a window over its
+budget without failing the target. Since run 26 a window over its budget
+fails ``make gating-power-phases`` unless ``signoff/pending`` lists it as
+``power_<window>``, and ``make test-gating-power-budget`` shows it on a copy
+of the report with DRX capture at 5.90 mW::
+
+    OVER BUDGET DRX capture: 5.9000 mW, budget 5.81 mW, not listed in signoff/pending as power_drx_capture
+    FAIL power budget: 1 window(s) over budget and not listed as pending: drx_capture
+    OPEN DRX capture: 5.9000 mW, budget 5.81 mW, listed in build/eco/mbist_gating/power/bad_budget/pending as power_drx_capture
+    PASS power budget: 9 of 10 windows within budget, 1 listed as pending The full run took 871 s with four one-thread
 simulations at a time.

@@ -79,6 +79,21 @@ def read_report(path):
     return totals, labels, cycles
 
 
+def read_pending(path):
+    """Keys of the pending list: the first word of each line that is not blank or a comment"""
+    try:
+        with open(path) as file:
+            lines = file.read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    return {line.split()[0] for line in lines if line.strip() and not line.lstrip().startswith("#")}
+
+
+def pending_key(name):
+    """The pending list's key for a window over its budget"""
+    return f"power_{name}"
+
+
 def budget(name):
     release, factor = BUDGETS[name]
     figure = Decimal(str(RECORDS[release][1][name][0]))
@@ -91,8 +106,11 @@ def main():
     parser.add_argument("--report", required=True, help="release 1.2's power_phases.json")
     parser.add_argument("--release", action="append", default=[], metavar="RELEASE=JSON",
                         help="a report of release 1.0 or 1.1, used when it exists")
+    parser.add_argument("--pending", required=True,
+                        help="the sign-off's pending list; a window over its budget passes only if listed there")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    pending = read_pending(args.pending)
 
     # Take each earlier release from its report or its record
     columns = {}
@@ -138,20 +156,33 @@ def main():
             verdict = "within" if margin >= 0 else "OVER"
             row += f" {limit:>8.2f} {margin:>8.2f}  {verdict} ({release} plus {(factor - 1) * 100:.0f}%)"
             if margin < 0:
-                misses.append(f"{labels[name]}: {totals[name][0]:.4f} mW, budget {limit:.2f} mW")
+                misses.append((name, f"{labels[name]}: {totals[name][0]:.4f} mW, budget {limit:.2f} mW"))
         else:
             row += f" {'--':>8} {'--':>8}  no budget"
         lines.append(row)
     lines.append("")
     judged = sum(name in BUDGETS for name in totals)
-    for miss in misses:
-        lines.append(f"OVER BUDGET {miss}")
+    # A miss passes only where the pending list names it, with its figure and cause
+    unlisted = []
+    for name, miss in misses:
+        if pending_key(name) in pending:
+            lines.append(f"OPEN {miss}, listed in {args.pending} as {pending_key(name)}")
+        else:
+            lines.append(f"OVER BUDGET {miss}, not listed in {args.pending} as {pending_key(name)}")
+            unlisted.append(name)
+    for name in sorted(BUDGETS):
+        if pending_key(name) in pending and name not in dict(misses):
+            lines.append(f"note: {pending_key(name)} is listed in {args.pending}, but the window meets its budget")
     lines.append(f"{judged - len(misses)} of {judged} budgeted windows within their budget at the typical corner")
 
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     print("\n".join(lines))
     print(f"budget: wrote {args.out}")
+    if unlisted:
+        fail(f"{len(unlisted)} window(s) over budget and not listed as pending: {', '.join(unlisted)}")
+    print(f"PASS power budget: {judged - len(misses)} of {judged} windows within budget"
+          + (f", {len(misses)} listed as pending" if misses else ""))
 
 
 if __name__ == "__main__":

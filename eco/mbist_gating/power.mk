@@ -110,10 +110,16 @@ $(GATING_POWER_DIR)/power_phases.rpt: $(GATING_POWER_DIR)/windows.tsv $(GATING_P
 		--typ $(GATING_POWER_DIR)/typ/power.tsv --slow $(GATING_POWER_DIR)/slow/power.tsv --out $@
 
 # Set the figures beside 1.0 and 1.1 and against the budgets
-# A release's own report is read where the build holds it, and its run record's figures otherwise.
-$(GATING_POWER_DIR)/budget.rpt: $(GATING_POWER_DIR)/power_phases.rpt scripts/power_budget.py
-	python3 scripts/power_budget.py --report $(GATING_POWER_DIR)/power_phases.json \
-		--release 1.0=$(POWER_DIR)/power_phases.json --release 1.1=$(ECO_POWER_DIR)/power_phases.json --out $@
+# A release's own report is read where the build holds it, and its run record's figures otherwise. A window over its
+# budget fails the target unless signoff/pending lists it as power_<window>, and the report is then left as .tmp.
+GATING_POWER_PENDING ?= signoff/pending
+gating_power_budget = python3 scripts/power_budget.py --report $(1) \
+	--release 1.0=$(POWER_DIR)/power_phases.json --release 1.1=$(ECO_POWER_DIR)/power_phases.json \
+	--pending $(2) --out $(3)
+
+$(GATING_POWER_DIR)/budget.rpt: $(GATING_POWER_DIR)/power_phases.rpt scripts/power_budget.py $(GATING_POWER_PENDING)
+	$(call gating_power_budget,$(GATING_POWER_DIR)/power_phases.json,$(GATING_POWER_PENDING),$@.tmp)
+	mv $@.tmp $@
 
 gating-power-phases: $(GATING_POWER_DIR)/power_phases.rpt $(GATING_POWER_DIR)/budget.rpt \
 	$(GATING_POWER_DIR)/toggles.rpt $(GATING_POWER_DIR)/activity/toggles.rpt
@@ -130,6 +136,32 @@ test-gating-power-phases:
 		echo "the target passed a run without the memory test"; exit 1; fi
 	@grep '^FAIL power windows' $(GATING_POWER_BAD_DIR)/make.log
 	@echo "the target refused the run without the memory test"
+
+# Refuse a window over its budget that the pending list leaves out
+# A copy of the report raises DRX capture to 5.90 mW at the typical corner, over its budget of 5.81 mW. The check
+# must fail on it with the pending list as it is, and pass once a copy of the list names the window.
+GATING_POWER_BUDGET_BAD_DIR := $(GATING_POWER_DIR)/bad_budget
+
+test-gating-power-budget: $(GATING_POWER_DIR)/power_phases.rpt scripts/power_budget.py $(GATING_POWER_PENDING)
+	@echo "power budget check with DRX capture over its budget, which must fail unless listed as pending"
+	@rm -rf $(GATING_POWER_BUDGET_BAD_DIR)
+	@mkdir -p $(GATING_POWER_BUDGET_BAD_DIR)
+	@python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+		w = [w for w in r["windows"] if w["name"] == "drx_capture"]; assert len(w) == 1, "no drx_capture window"; \
+		w[0]["typ"]["total"] = 5.90; json.dump(r, open(sys.argv[2], "w"))' \
+		$(GATING_POWER_DIR)/power_phases.json $(GATING_POWER_BUDGET_BAD_DIR)/power_phases.json
+	@if $(call gating_power_budget,$(GATING_POWER_BUDGET_BAD_DIR)/power_phases.json,$(GATING_POWER_PENDING),\
+			$(GATING_POWER_BUDGET_BAD_DIR)/unlisted.rpt) > $(GATING_POWER_BUDGET_BAD_DIR)/unlisted.log 2>&1; then \
+		echo "the check passed DRX capture over its budget"; exit 1; fi
+	@grep '^OVER BUDGET\|^FAIL power budget' $(GATING_POWER_BUDGET_BAD_DIR)/unlisted.log
+	@cp $(GATING_POWER_PENDING) $(GATING_POWER_BUDGET_BAD_DIR)/pending
+	@echo "power_drx_capture  test input: DRX capture at 5.90 mW" >> $(GATING_POWER_BUDGET_BAD_DIR)/pending
+	@$(call gating_power_budget,$(GATING_POWER_BUDGET_BAD_DIR)/power_phases.json,\
+		$(GATING_POWER_BUDGET_BAD_DIR)/pending,$(GATING_POWER_BUDGET_BAD_DIR)/listed.rpt) \
+		> $(GATING_POWER_BUDGET_BAD_DIR)/listed.log 2>&1 || { cat $(GATING_POWER_BUDGET_BAD_DIR)/listed.log; \
+		echo "the check failed a miss that the pending list names"; exit 1; }
+	@grep '^OPEN\|^PASS power budget' $(GATING_POWER_BUDGET_BAD_DIR)/listed.log
+	@echo "the check refused the unlisted miss and passed the listed one"
 
 # Refuse a collar gate on the controller's enable
 # The copy of the netlist moves the GATE pin of the first collar gate after the controller's onto the controller's
@@ -151,4 +183,5 @@ test-gating-toggle-check: tests/cases/gating_collar_enable.sed
 	@grep '^FAIL gate toggles' $(GATING_POWER_TOGGLE_BAD_DIR)/make.log
 	@echo "the check refused the collar gate on the controller's enable"
 
-.PHONY: gating-power-phases gating-toggle-check test-gating-power-phases test-gating-toggle-check
+.PHONY: gating-power-phases gating-toggle-check test-gating-power-phases test-gating-toggle-check \
+	test-gating-power-budget
