@@ -166,3 +166,120 @@ Rebuilding the views
 copies release 1.1's GDS, netlist and SPEF into
 ``build/eco/mbist/handoff/`` beside the views that the sign-off compares with
 ``handoff/mbist/``.
+
+Release 1.2
+===========
+
+Release 1.2 stops the memory test's clocks outside a test (specification,
+Clock gating of the memory test). Each of the seven memory-test units has a
+clock gate, ``u_test_gate``, at the head of its own clock, enabled by the
+controller's busy flag (for the controller, busy or a register-port write),
+with ``scan_en`` as test enable. It is laid out by functional ECO on the
+routed layout of release 1.1, which the 1.0 flow and the 1.1 ECO rebuild
+unchanged: ports, pins, pin order, outline and the place of every 1.1 cell
+stay as they are, and the 1.2 abstract is byte for byte the 1.0 and 1.1
+one. Its sign-off configuration is ``signoff/rouen_che_mbist_gating.toml``.
+
+Release 1.2 is the layout of commit 46f3a8b, whose design files are
+those of commit 56c8967. Run 25 (runs/25-signoff-1.2.rst) signed off all
+three releases from an empty build folder with ``--record``. Run 26
+(runs/26-release-1.2.rst), on commit 46f3a8b from a clean clone into an
+empty build folder, gave SIGNOFF PASS for ``rouen_che``,
+``rouen_che_mbist`` and ``rouen_che_mbist_gating`` with the release bars.
+The views below are what ``make signoff`` and ``make gating-handoff`` write
+into ``build/eco/mbist_gating/handoff/``. The abstract, the timing views and
+the constraints are committed in ``handoff/mbist_gating/`` and compared by
+every sign-off run of the ECO (``[[rebuilt]]``).
+
+=============================== ============ =================================================================
+View                            Committed    SHA-256
+=============================== ============ =================================================================
+``rouen_che.lef``               yes          b7c29e14c15596fbd4193ffef1a795d4ee3bd67eace6f33234e9221338ad3039
+``rouen_che_slow.lib``          yes          ed01f76773f31509f061c97bf99e244f1a05be1e2273e3711bc0a06e150ab450
+``rouen_che_fast.lib``          yes          084d3f5bdb7795c21ac5807a680bfbe0f72807317404fc2a21e3a3ee21259eb6
+``rouen_che_func.sdc``          yes          83425854463fc2478fa056f43d83d18d7dfa6bacce895a41eecef2260d13ddf2
+``rouen_che_shift.sdc``         yes          bac6a2e3eefda3e0ec89f26956ee97121b1423bd0659296f840a45e4e8e55916
+``rouen_che.v``                 no           322780f7cd2ec363d7843dfebf768d17d30f80a554254856716c6774a2cb93c8
+``rouen_che_slow.spef``         no           527a08a38d20ff9bc2fcdb686879314a75ce7127a7fc5c1f1d6a2b7d1b97d64f
+``rouen_che_fast.spef``         no           3cd1363de63f909399d5815f24ca0020fb7492d8fe6f08f35c9b4d11ab0ab3fe
+``rouen_che.gds``               no           ee3ac482ab146d8c990d4307db472484ae3cd3c5f4ce4b858e3a7be75cf7523c
+=============================== ============ =================================================================
+
+The GDS checksum is that of run 26's file. As for 1.0 and 1.1, a rebuild
+stamps a new time into the GDS header: run 26's GDS and run 25's are equal
+cell by cell and shape by shape (231 cells), and their DEF, netlist and SPEF
+files are equal byte for byte, for all three releases. Each timing view is
+written in a session of its own, with only its corner loaded, so the fast
+view carries the fast corner's delays. The netlist, SPEF and GDS checksums
+are those of ``build/eco/mbist_gating/flow/final/``, which ``make
+gating-handoff`` copies unchanged.
+
+What changed from 1.1
+---------------------
+
+================================ ==============================================
+Item                             Change
+================================ ==============================================
+ports, pins, registers           none; the abstract is unchanged
+clock gates                      one ``sg13g2_slgcp_1`` at each of the seven
+                                 memory-test units' taps, ahead of the 1.1
+                                 delay buffers
+cells                            18 added (7 clock gates, 5 cells of the
+                                 controller's enable, 6 enable buffers), 4
+                                 delay buffers removed (3 of
+                                 ``u_comb_collar``, 1 of ``u_corr_collar``),
+                                 none moved or resized
+utilization                      58.5% routed, as in 1.1
+timing                           setup +0.154 ns slow, hold +0.061 ns fast
+                                 at sign-off (1.1: +0.159 ns, +0.055 ns)
+core skew                        0.381 ns slow, 0.153 ns fast (1.1: 0.366,
+                                 0.143)
+memory-test units' latency       0.014 to 0.078 ns later than 1.1 at the slow
+                                 corner and 0.003 to 0.029 ns at the fast
+                                 corner, none earlier; five units are over the
+                                 window of 30 ps (open, below)
+power, typical corner            DRX capture 5.62 mW (1.1: 12.81, 1.0: 5.53),
+                                 live operation 38.46 mW (1.1: 49.05, 1.0:
+                                 38.06), memory test 96.69 mW (1.1: 96.66)
+hand-off views                   new timing views and constraints in
+                                 ``handoff/mbist_gating/``: the clock's
+                                 insertion delay and clock-to-output grow by
+                                 up to 0.046 ns slow; the LEF is unchanged
+================================ ==============================================
+
+Every 1.1 test passes unchanged on the 1.2 RTL and on its netlists. The 1.2
+testbench adds the register check of design review MG-1 on the 1.2 RTL and
+on the 1.1 RTL with the same enables, two tests in a row without a reset,
+last-read faults in a sample bank and in the JD port's memories, and the
+clock toggle check on the power-by-phase run (runs 23 to 25).
+
+What is open
+------------
+
+======================= =======================================================
+Item                    Reason
+======================= =======================================================
+latency window          Five memory-test units end 35 to 78 ps later than in
+                        1.1 at the slow corner, against a window of 0 to
+                        30 ps (``gating_latency_window`` in
+                        ``signoff/pending``). The gate adds about 0.2 ns and
+                        no remaining delay buffer or earlier net near these
+                        units takes it back (run 23). None is early, so the
+                        1.1 hold repair stands, and sign-off timing passes.
+register check          The MG-1 check that no register changes while its
+                        gate is closed watches signals inside the design, which
+                        the sign-off's bench does not allow. It runs in
+                        ``make gating-bench`` and in CI, not in the sign-off's
+                        mutants or coverage.
+equivalence             A collar gate wired to the controller's enable instead
+                        of busy keeps the function, so equivalence cannot see
+                        it. Only the clock toggle check on the power run does.
+======================= =======================================================
+
+Rebuilding the views
+--------------------
+
+``make signoff`` builds and signs off all three releases. ``make
+gating-handoff`` copies release 1.2's GDS, netlist and SPEF into
+``build/eco/mbist_gating/handoff/`` beside the views that the sign-off
+compares with ``handoff/mbist_gating/``.

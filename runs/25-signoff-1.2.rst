@@ -30,5 +30,5 @@ mutants, all / control      30/30, 19/20  30/30, 19/20  30/30, 19/20
 =========================== ============= ============= =============
 
 The 1.2 power by phase is run 24, and each unit's latency against 1.1 is in
-run 23. The release run of the three configurations from a clean clone was
-not run in this session.
+run 23. The release run of the three configurations from a clean clone is
+run 26.
