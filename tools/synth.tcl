@@ -43,8 +43,26 @@ if {$view eq "eco"} {
     set_keep_hierarchy -ports che_mbist che_mbist_collar*
 }
 
+# Keep the revision unit whole
+# The spares view also keeps che_revision and each che_metal_tie, so that no
+# constant passes their borders and the ECO finds REVISION's read data by
+# name. Both cells of each metal-programmable bit are kept, the unread one
+# included, so that a metal-only change can move the bit's net to it.
+if {$view eq "spares"} {
+    set_keep_hierarchy -ports che_mbist che_mbist_collar* che_revision che_metal_tie
+}
+
 # Read the design
 read_rtl -top rouen_che -parameter LANES=$lanes {*}$rtl_files
+if {$view eq "spares"} {
+    set metal_cells [get_cells -hierarchical {u_high u_low}]
+    if {[llength $metal_cells] != 8} {
+        error "expected the 8 cells of the four metal-programmable bits, found [llength $metal_cells]"
+    }
+    foreach cell $metal_cells {
+        set_dont_touch $cell
+    }
+}
 read_sdc -read_dir $::env(SIGNOFF_HOME) constraints/func.sdc
 
 # Synthesize
@@ -107,7 +125,7 @@ report_estimate -path_count 4 > $out_dir/estimate.rpt
 report_checks -group_path_count 20 > $out_dir/paths.rpt
 
 # Write the flat netlist
-if {$view eq "eco"} {
+if {$view in {eco spares}} {
     write_netlist -flat -paths $out_dir/rouen_che.v
 } else {
     write_netlist -flat $out_dir/rouen_che.v
