@@ -33,6 +33,7 @@ include eco/mbist/power.mk
 include eco/mbist_gating/eco.mk
 include eco/mbist_gating/bench.mk
 include eco/mbist_gating/power.mk
+include eco/spares/eco.mk
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
