@@ -63,5 +63,6 @@ of the report with DRX capture at 5.90 mW::
     OVER BUDGET DRX capture: 5.9000 mW, budget 5.81 mW, not listed in signoff/pending as power_drx_capture
     FAIL power budget: 1 window(s) over budget and not listed as pending: drx_capture
     OPEN DRX capture: 5.9000 mW, budget 5.81 mW, listed in build/eco/mbist_gating/power/bad_budget/pending as power_drx_capture
-    PASS power budget: 9 of 10 windows within budget, 1 listed as pending The full run took 871 s with four one-thread
-simulations at a time.
+    PASS power budget: 9 of 10 windows within budget, 1 listed as pending
+
+The full run took 871 s with four one-thread simulations at a time.

@@ -144,7 +144,7 @@ command = "mkdir -p build/eco/mbist_gating/fault && cp build/eco/mbist_gating/fl
 says = "FAIL stall_fanout slack"
 needs = ["build/eco/mbist_gating/flow/final/rouen_che.def", "build/eco/mbist_gating/flow/final/rouen_che_slow.spef", "build/eco/mbist_gating/flow/final/rouen_che_fast.spef"]
 
-# Committed hand-off views of release 1.1, written again by every make signoff
+# Committed hand-off views of release 1.2, written again by every make signoff
 [[rebuilt]]
 committed = "handoff/mbist_gating/rouen_che.lef"
 built = "build/eco/mbist_gating/handoff/rouen_che.lef"
