@@ -287,9 +287,8 @@ Release 1.2
 
 The plan for release 1.2, which gates the memory test's clocks, changes the
 clock structure of the memory test. It was reviewed against the requirements
-and the earlier plans by one reviewer who had no part in it, looking across
-ordinary operation, mode changes and budgets, with the cell figures checked
-in the kit's Liberty views. No serious fault was found. The tests named
+and the earlier plans, looking across ordinary operation, mode changes and
+budgets, with the cell figures checked in the kit's Liberty views. No serious fault was found. The tests named
 below are additions of the 1.2 testbench patch, which leaves the locked
 testbench files of releases 1.0 and 1.1 as they are.
 
@@ -364,3 +363,91 @@ Checked and found sound in this review: the start of a test, the drain,
 the two gates in series on the impulse-response collars, refusals, register
 reads, each reset in mid-test, a start in the first cycle after reset, scan
 shift and capture, and glitches on the enables.
+
+Release 1.3
+-----------
+
+The plan for release 1.3 adds spare cells and the REVISION register by ECO
+on the routed 1.2 layout. It was reviewed against the requirements, the
+earlier plans and the project's own checks. Each row gives the failing case
+as it stood in the plan, the fix that the specification now carries, and
+the check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - Every cluster's ``sg13g2_sdfrbp_1`` is on no chain. The scan-chain
+       walk counts every ``sdfrbp`` and ``sdfrbpq`` instance, and the
+       floorplan check's item "every scan flop on a chain" counts every
+       scan master, so both would fail on the 1.3 layout.
+     - serious
+     - Both checks count each ``spare_*`` flop whose output drives nothing
+       as a spare, separately from the flops on the chains. They still fail
+       on any other flop that is off a chain and on a spare flop whose
+       output is loaded.
+     - both checks on the 1.3 layout, each seen to fail on a functional
+       flop taken off its chain and on a loaded spare flop (the sign-off
+       fault entries of ``rouen_che_spares``)
+   * - SP-2
+     - The cluster's cells have 27 inputs, and a tie-low may drive eight
+       loads (the library's ``default_max_fanout``). One or two tie-lows a
+       cluster would either exceed that limit, which fails the sign-off's
+       electrical item, or leave inputs open.
+     - serious
+     - Each cluster has four tie-lows, which makes it 17 cells and about
+       210 um2. The budgets are recomputed to 2 to 3% of the placed cells
+       and about 0.6 points of utilization.
+     - the sign-off's electrical item, and the count of loads on each tie
+       in ``make spares-check``
+   * - SP-3
+     - The plan asked for a reach of 200 um from a 200 um grid that skips
+       the points inside macros. The row of grid points that would serve
+       the north SRAM strip falls inside the strip, and a cell at the
+       strip's pin edge would be 245 um from the nearest cluster. No grid
+       origin at 200 um pitch meets 200 um.
+     - serious
+     - A grid point inside a macro or its halo moves its cluster to the
+       nearest free rows on the logic side of the pin edge. The reach is
+       measured on the placed clusters, against a budget of 250 um.
+     - the reach figure of ``make spares-check`` on the routed 1.3 layout
+   * - SP-4
+     - REVISION as a case of the 1.0 read selection in ``che_regs`` cannot
+       be added by the ECO. Its cone copy anchors on new registers, clock
+       gates and kept modules, and that case has none, so the cones of
+       seven read-data bits would be resynthesized. Far more than 50 cells
+       would be copied, 1.2 cells would be stranded, and the frozen
+       placement item would fail.
+     - serious
+     - REVISION and its METAL pairs form a module of their own,
+       ``che_revision``, which the ECO's synthesis keeps whole. Its read
+       data is ORed in front of the read register.
+     - the frozen item of the sign-off configuration ``rouen_che_spares``
+       (no 1.2 cell moved or removed, the cells added recorded), and the
+       equivalence proof of the routed netlist in CI
+   * - SP-5
+     - A bench that checks REVISION against 0x00001300 fails on the
+       netlist of the next metal-only release, whose METAL is 1, and so
+       blocks that release.
+     - minor
+     - The expected METAL comes from outside the bench patch and is set by
+       each release's make target.
+     - the metal-swap gate-level bench (``make spares-metal-bench``),
+       which passes when told to expect 1 and fails when told to expect 0
+
+Three smaller points were fixed in the plan without a row of their own:
+
+- A spare flop's reset is tied low, so an ECO that uses the flop must move
+  its reset as well as its clock, scan data and scan enable.
+- The spares are not marked dont_touch, because a later clock tree build
+  stops on a dont_touch flop. They are fixed in place and left out of
+  repair instead.
+- A negative slack that the fill brings may be repaired by resizing or
+  buffering the 1.2 cells on the path, and none of them is moved or
+  removed.

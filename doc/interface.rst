@@ -245,7 +245,8 @@ Register map
 ~~~~~~~~~~~~
 
 Addresses are 32-bit word addresses. Every register is zero after
-``rst_core_n``, but MBIST_CTRL.SELECT, which is 0x3F. Unmapped addresses read as zero, ignore writes and are
+``rst_core_n``, but MBIST_CTRL.SELECT, which is 0x3F, and REVISION, which is
+a constant. Unmapped addresses read as zero, ignore writes and are
 acknowledged as usual.
 
 =============== ============ ====== ==========================================================================
@@ -261,6 +262,7 @@ Address         Name         Access Fields
 0x0006          CODES        RW     3:0 K-1, the number of codes less one
 0x0007          TRACK        RW     7:0 TARGET (half chips); 19:16 SHIFT (discriminator threshold)
 0x0008          TC           RO     15:0 the last ``tc_value``
+0x000A          REVISION     RO     release 1.3: 15:12 MAJOR; 11:8 MINOR; 3:0 METAL
 0x0010 - 0x0017 MIDAMBLE     RW     register i, bits 2j+1:2j: chip 16i+j of the basic midamble, as ``j**c``
 0x0020 - 0x002F CODE         RW     register k, bits 2q+1:2q: chip q of code k, as ``j**c``
 0x0030 - 0x003F WSTART       RW     register k, 6:0: channel-window start of code k, taps after ``t*``
@@ -332,3 +334,37 @@ changes nothing that you see at the block's boundary. The ports, pins,
 registers, fields and reset values, the timing of a test (specification,
 Timing of a test) and the results are those of release 1.1, and so is every
 outcome in the table above.
+
+Revision register
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds REVISION, which tells you which release of the block you
+are driving. It holds no state, and no reset changes it. A write to it is
+ignored and acknowledged, as for the other read-only registers.
+
+============= ====== ==========================================================
+Bits          Field  Value
+============= ====== ==========================================================
+15:12         MAJOR  major release, 1
+11:8          MINOR  minor release, 3
+3:0           METAL  metal revision, 0 in release 1.3 and n in release 1.3.n
+                     (1 to 15)
+31:16 and 7:4 --     0
+============= ====== ==========================================================
+
+METAL changes only in a release that changes metal and via layers alone
+(specification, Metal-programmable revision). What each release reads at
+0x000A is:
+
+================================ ===============================================
+Release                          REVISION reads
+================================ ===============================================
+1.0, 1.1 and 1.2                 0x00000000, because 0x000A is unmapped
+1.3                              0x00001300
+1.3.n, a metal-only revision     0x0000130n, with n a hexadecimal digit from 1
+                                 to F
+================================ ===============================================
+
+A value of zero therefore tells you that the block is one of releases 1.0
+to 1.2, but not which one. Release 1.3 changes nothing else at the ports or
+registers.

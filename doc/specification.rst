@@ -306,8 +306,10 @@ Modes
 In ``func`` the clocks run at their own periods and ``scan_mode`` and
 ``scan_en`` are low. In ``shift`` both clock ports run at 25 MHz from the
 tester and ``scan_mode`` is high. Eight scan chains are stitched by location.
-The ``clk_reg`` flops share one chain with core flops behind a lockup latch,
-and no chain ends on a synchronizer's first stage.
+Every flop is on a chain but the spare flops of release 1.3, which drive
+nothing until a metal-only change uses one (Spare cells). The ``clk_reg``
+flops share one chain with core flops behind a lockup latch, and no chain
+ends on a synchronizer's first stage.
 
 ``scan_en`` is high while the tester shifts and low for each capture cycle,
 so it is timed in ``shift`` like a chain input. It reaches every scan flop's
@@ -759,6 +761,139 @@ no delay buffer to remove. A later unit launches its paths later, which
 costs setup slack on paths that start in it and gives hold slack on paths
 that end in it. The block's setup slack stays positive (Release 1.2 in the
 README).
+
+Spare cells
+-----------
+
+Release 1.3 adds clusters of spare cells over the core, so that a later
+release can correct the logic by changing metal and via layers alone. They
+are laid out by ECO on the routed 1.2 database, which keeps the ports, pins,
+outline and the place of every 1.2 cell. Each cluster contains the 17 cells
+below, about 210 um2 in all.
+
+===== =================== ===================================================
+Count Cell                Use
+===== =================== ===================================================
+2     ``sg13g2_inv_1``    inversions
+2     ``sg13g2_nand2_1``  AND and OR logic
+2     ``sg13g2_nor2_1``   AND and OR logic
+1     ``sg13g2_a21oi_1``  and-or terms
+1     ``sg13g2_o21ai_1``  or-and terms
+1     ``sg13g2_mux2_1``   selections
+1     ``sg13g2_xor2_1``   compares and parity
+1     ``sg13g2_buf_4``    a repeater on a wire that an ECO adds
+1     ``sg13g2_sdfrbp_1`` a state bit, in the design's scan flop with reset,
+                          stitched into a chain by the same metal change
+4     ``sg13g2_tielo``    the cluster's 27 tied inputs, at most eight on each
+1     ``sg13g2_tiehi``    a constant for a fix
+===== =================== ===================================================
+
+Placement
+~~~~~~~~~
+
+The clusters lie on a grid over the core whose pitch is at most 200 um in x
+and in y. A grid point that falls inside a macro or its 10 um halo moves its
+cluster to the nearest free rows outside, on the logic side of the pin
+edge of that macro. That side is south of the north SRAM strip, and north of the two
+sample banks and of the combined memory on the east edge. Every cluster is
+then placed on the free sites nearest its point.
+
+The reach of the spares is the largest distance from a standard cell to the
+nearest placed cluster, counted as the distance in x plus the distance in y
+and measured on the layout (``make spares-check``). A full 200 um grid would
+give 200 um. The grid points that would serve the cells along the north
+SRAM strip fall inside the strip, however, and a cell at the pin edge of
+the strip then lies about 245 um from the nearest cluster. No grid origin at this
+pitch does better, and the budget below is set to 250 um for that reason.
+
+The spare cells are fixed in place and left out of every repair, resizing
+and buffering step, in this ECO and in every later one. They are not marked
+dont_touch, because a later clock tree build stops on a dont_touch flop.
+They are on no clock tree and in no scan chain. Each instance is named
+``spare_<cluster>_<kind>``, so that a later metal-only ECO can name the
+cells that it uses.
+
+Where the fill of the 1.3 layout brings a path to negative slack, the path
+can be repaired by resizing or buffering the 1.2 cells on it. No 1.2 cell is
+moved or removed.
+
+Ties
+~~~~
+
+Every input of a spare cell is tied low, so that no spare switches. The
+cluster's 27 inputs share its four tie-low cells, at most eight loads on
+each, which is the library's fanout limit. The reset of the flop is one of
+these inputs, and the flop is therefore held in reset. The tie-high drives
+nothing and is there for a fix that needs a constant one.
+
+Using a spare cell
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change uses a spare cell by cutting the tie connections of the
+inputs that it needs and routing the new nets on metal and via layers only.
+A spare flop must have its clock, reset, scan data and scan enable moved
+together with its data pin, so that it joins a scan chain and leaves reset.
+Its reset is moved even where the fix needs no reset, because the tie-low
+would otherwise hold the flop in reset.
+
+The spare flops are the one exception to full scan. The scan-chain walk and
+the floorplan check count each ``spare_*`` flop whose output drives nothing
+as a spare, separately from the flops on the chains. Both still fail on any
+other flop that is off a chain, and on a spare flop whose output is loaded.
+
+Budgets
+~~~~~~~
+
+=============================== ==================================================
+Figure                          Budget for release 1.3
+=============================== ==================================================
+spare cells                     2 to 3% of the 52,752 placed cells of release
+                                1.2, which is 70 to 90 clusters
+utilization                     at most 1 point above the 58.5% of release 1.2
+reach                           at most 250 um in x plus y
+=============================== ==================================================
+
+Metal-programmable revision
+---------------------------
+
+Release 1.3 adds the read-only register REVISION at 0x000A (interface
+document, Revision register). Its fields MAJOR and MINOR give the release,
+and METAL gives the metal revision, which a release that changes only metal
+and via layers can set.
+
+===================================== ================== ===================================================
+Instance                              Module             Function
+===================================== ================== ===================================================
+``u_revision``                        ``che_revision``   decodes the read of REVISION and drives its read
+                                                         data, with no flop
+``u_revision.g_metal[n].u_metal_tie`` ``che_metal_tie``  METAL bit n (0 to 3), a tie-high ``u_high`` and a
+                                                         tie-low ``u_low`` side by side
+===================================== ================== ===================================================
+
+``che_revision`` decodes the core-side read access from the register
+crossing (``acc_en``, ``acc_write`` and ``acc_addr``). Its read data is
+the value of REVISION during a read of 0x000A and zero otherwise. The crossing
+ORs it into the read data in front of its read register,
+``u_reg_cdc.core_rdata``, as it does the memory test's read data. The 1.0
+read selection in ``che_regs`` is left as it is and reads zero at 0x000A.
+
+MAJOR and MINOR are constants of the release. Each METAL bit comes from a tie
+pair, ``che_metal_tie``, in which the bit's net is on one cell and the other
+cell's output is left unconnected. In release 1.3 every bit's net is on
+``u_low``, and METAL is 0. The pairs are placed beside the read register and
+fixed there. Synthesis keeps ``che_revision`` and each tie pair whole, with
+both cells of every pair marked dont_touch, so that no constant crosses
+their borders and the unused cell remains. The layout keeps the pairs out
+of the shared tie nets.
+
+A metal-only release moves the net of a METAL bit to the other cell of its
+pair with metal and via shapes alone. METAL therefore counts metal
+revisions 1 to 15 on the same base layers.
+
+The testbench does not hold the expected METAL itself. It takes it from the
+release's make target (``SPARES_METAL``, 0 for release 1.3), so that the
+same bench checks the netlist of a later metal revision once the target
+gives that revision's value.
 
 Floorplan
 ---------

@@ -3,7 +3,7 @@ include = "signoff/rouen_che.limits.toml"
 name = "rouen_che_spares"
 design = "eco/spares/design.json"
 
-# The patched sources are made by make eco-src in the build folder.
+# The patched sources are made by make spares-src in the build folder.
 [files]
 synth = "build/eco/spares/synth/rouen_che.v"
 def = "build/eco/spares/flow/final/rouen_che.def"
@@ -12,7 +12,7 @@ gds = "build/eco/spares/flow/final/rouen_che.gds"
 # The ECO starts from the routed 1.2 layout that the 1.0 flow and the 1.1
 # and 1.2 ECOs rebuild.
 [frozen]
-start = "build/eco/spares/flow/final/rouen_che.def"
+start = "build/eco/mbist_gating/flow/final/rouen_che.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 [[mode]]
