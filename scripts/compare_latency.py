@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Memory-test units' clock latency, release 1.2 against 1.1"""
+"""Memory-test units' clock latency of a release against 1.1"""
 
 import argparse
 import sys
@@ -36,7 +36,8 @@ def pending_rows(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--before", required=True, help="1.1 latencies")
-    parser.add_argument("--after", required=True, help="1.2 latencies")
+    parser.add_argument("--after", required=True, help="latencies of the release")
+    parser.add_argument("--release", default="1.2", help="the release that --after gives")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -47,15 +48,16 @@ def main():
         raise SystemExit(f"FAIL latency: the units differ: {sorted(set(before) ^ set(after))}")
     listed = PENDING_KEY in pending_rows(args.pending)
 
-    lines = [f"{'unit':28} {'regs':>5} {'1.1 slow':>9} {'1.2 slow':>9} {'change':>8} "
-             f"{'1.1 fast':>9} {'1.2 fast':>9} {'change':>8}"]
+    release = args.release
+    lines = [f"{'unit':28} {'regs':>5} {'1.1 slow':>9} {release + ' slow':>9} {'change':>8} "
+             f"{'1.1 fast':>9} {release + ' fast':>9} {'change':>8}"]
     early = []
     late = []
     for unit in sorted(before):
         count, slow_before, fast_before = before[unit]
         count_after, slow_after, fast_after = after[unit]
         if count != count_after:
-            raise SystemExit(f"FAIL latency: {unit} has {count} registers in 1.1 and {count_after} in 1.2")
+            raise SystemExit(f"FAIL latency: {unit} has {count} registers in 1.1 and {count_after} in {release}")
         slow_change = slow_after - slow_before
         fast_change = fast_after - fast_before
         lines.append(f"{unit:28} {count:5d} {slow_before:9.3f} {slow_after:9.3f} {slow_change:+8.3f} "

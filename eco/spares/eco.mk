@@ -23,6 +23,13 @@ $(SPARES_SRC)/applied.txt: $(SPARES_PATCHES) eco/spares/rtl_files.txt $(RTL) $(w
 	done
 	sha256sum $(SPARES_PATCHES) > $@
 
+# Note the patched RTL's content
+# The list is written again only when an RTL file changes, so that a change
+# of the bench patch alone leaves synthesis and layout as they are.
+$(SPARES_SRC)/rtl.txt: $(SPARES_SRC)/applied.txt eco/spares/rtl_files.txt
+	sha256sum $(SPARES_RTL) > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
 # Synthesize the patched RTL, with the revision unit kept whole
 SPARES_SYNTH_DIR := $(SPARES_DIR)/synth
 SPARES_NETLIST := $(SPARES_SYNTH_DIR)/rouen_che.v
@@ -31,7 +38,7 @@ spares-synth: $(SPARES_NETLIST)
 
 $(SPARES_NETLIST): SHELL := /bin/bash
 $(SPARES_NETLIST): .SHELLFLAGS := -o pipefail -c
-$(SPARES_NETLIST): $(SPARES_SRC)/applied.txt tools/synth.tcl $(SDC_FILES) $(SYNTH_DIR)/settings.txt
+$(SPARES_NETLIST): $(SPARES_SRC)/rtl.txt tools/synth.tcl $(SDC_FILES) $(SYNTH_DIR)/settings.txt
 	mkdir -p $(@D)
 	$(SYNTH) tools/synth.tcl $(SPARES_SYNTH_DIR) $(LANES) $(THREADS) spares $(SPARES_RTL) 2>&1 | tee $(SPARES_SYNTH_DIR)/synth.log
 
@@ -95,3 +102,92 @@ spares-edits: $(SPARES_EDITS)
 $(addprefix spares-,$(SPARES_STAGES)): spares-%: $(SPARES_FLOW)/%/rouen_che.odb
 spares-layout: $(SPARES_FLOW)/route/rouen_che.odb
 spares-final: $(SPARES_FLOW)/final/timing_summary.rpt $(SPARES_FLOW)/final/rouen_che.gds
+
+# Compare each memory-test unit's clock latency with 1.1, as for 1.2
+$(SPARES_FLOW)/final/latency.tsv: SHELL := /bin/bash
+$(SPARES_FLOW)/final/latency.tsv: .SHELLFLAGS := -o pipefail -c
+$(SPARES_FLOW)/final/latency.tsv: $(SPARES_FLOW)/final/timing_summary.rpt eco/mbist_gating/latency.tcl \
+		eco/mbist_gating/gating_common.tcl
+	$(spares_env) LATENCY_DB=$(abspath $(SPARES_FLOW)/final/rouen_che.odb) \
+		LATENCY_SPEF=$(abspath $(SPARES_FLOW)/final/rouen_che) LATENCY_OUT=$(abspath $@) \
+		$(pnr_command) eco/mbist_gating/latency.tcl 2>&1 | tee $(@D)/latency.log
+
+$(SPARES_FLOW)/final/latency.rpt: $(GATING_FLOW)/latency_start.tsv $(SPARES_FLOW)/final/latency.tsv \
+		scripts/compare_latency.py
+	python3 scripts/compare_latency.py --before $(GATING_FLOW)/latency_start.tsv \
+		--after $(SPARES_FLOW)/final/latency.tsv --release 1.3 --out $@
+
+.PHONY: spares-latency
+spares-latency: $(SPARES_FLOW)/final/latency.rpt
+
+# Own checks on the 1.3 layout
+# The 1.0 checks run on the ECO's folder, with its databases held old as
+# for 1.1 and 1.2.
+SPARES_CHECK_DIR := $(SPARES_DIR)/checks
+spares_hold_old := -o $(SPARES_FLOW)/final/rouen_che.odb -o $(SPARES_FLOW)/final/timing_summary.rpt \
+	-o $(SPARES_FLOW)/route/rouen_che.odb
+spares_check = $(MAKE) --no-print-directory LAYOUT_DIR=$(SPARES_FLOW) CHECK_DIR=$(SPARES_CHECK_DIR) $(spares_hold_old)
+
+.PHONY: spares-own-checks spares-scan-check spares-reset-check spares-skew-check spares-stall-check
+.PHONY: spares-chip-layers-check spares-floorplan-check spares-bist-clock-check
+
+spares-scan-check: $(SPARES_FLOW)/final/rouen_che.v
+	$(spares_check) scan-check
+
+spares-reset-check: $(SPARES_SRC)/applied.txt $(SPARES_FLOW)/final/rouen_che.v
+	$(spares_check) reset-check RESET_RTL="$(SPARES_RTL)"
+
+spares-skew-check: $(SPARES_FLOW)/final/timing_summary.rpt
+	$(spares_check) skew-check
+
+spares-stall-check: $(SPARES_FLOW)/final/timing_summary.rpt
+	$(spares_check) stall-check
+
+spares-chip-layers-check: $(SPARES_FLOW)/final/rouen_che.gds
+	$(spares_check) chip-layers-check
+
+spares-floorplan-check: $(SPARES_FLOW)/final/rouen_che.def
+	python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/floorplan/rouen_che.def $<
+
+spares-bist-clock-check: $(SPARES_FLOW)/final/rouen_che.def scripts/check_bist_clock.py
+	python3 scripts/check_bist_clock.py $<
+
+spares-own-checks: spares-scan-check spares-reset-check spares-skew-check spares-stall-check \
+	spares-chip-layers-check spares-floorplan-check spares-bist-clock-check spares-latency
+
+# Hand-off views of release 1.3
+SPARES_HANDOFF_DIR := $(SPARES_DIR)/handoff
+spares_handoff_models := $(addprefix $(SPARES_HANDOFF_DIR)/rouen_che,.lef _func.sdc _shift.sdc _slow.lib _fast.lib)
+spares_handoff_env = $(spares_env) HANDOFF_DIR=$(abspath $(SPARES_HANDOFF_DIR))
+
+$(spares_handoff_models): SHELL := /bin/bash
+$(spares_handoff_models): .SHELLFLAGS := -o pipefail -c
+
+$(SPARES_HANDOFF_DIR)/rouen_che.lef $(SPARES_HANDOFF_DIR)/rouen_che_func.sdc &: $(SPARES_FLOW)/final/timing_summary.rpt \
+		flow/handoff.tcl $(SDC_FILES)
+	mkdir -p $(SPARES_HANDOFF_DIR)
+	$(spares_handoff_env) HANDOFF_MODE=func $(pnr_command) flow/handoff.tcl 2>&1 | tee $(SPARES_HANDOFF_DIR)/handoff_func.log
+
+$(SPARES_HANDOFF_DIR)/rouen_che_shift.sdc: $(SPARES_FLOW)/final/timing_summary.rpt flow/handoff.tcl $(SDC_FILES)
+	mkdir -p $(@D)
+	$(spares_handoff_env) HANDOFF_MODE=shift $(pnr_command) flow/handoff.tcl 2>&1 | tee $(@D)/handoff_shift.log
+
+$(SPARES_HANDOFF_DIR)/rouen_che_%.lib: $(SPARES_HANDOFF_DIR)/rouen_che_func.sdc $(SPARES_FLOW)/final/timing_summary.rpt \
+		flow/timing_model.tcl
+	$(spares_handoff_env) CORNER=$* $(pnr_command) flow/timing_model.tcl 2>&1 | tee $(@D)/timing_model_$*.log
+
+.PHONY: spares-handoff
+spares-handoff: $(spares_handoff_models) $(SPARES_FLOW)/final/rouen_che.gds
+	cp $(SPARES_FLOW)/final/rouen_che.gds $(SPARES_FLOW)/final/rouen_che.v $(SPARES_FLOW)/final/rouen_che_slow.spef \
+		$(SPARES_FLOW)/final/rouen_che_fast.spef $(SPARES_HANDOFF_DIR)/
+
+# Sign off the 1.3 layout
+signoff-spares: $(SPARES_FLOW)/final/rouen_che.gds $(SPARES_FLOW)/final/timing_summary.rpt \
+		$(spares_handoff_models)
+	status=0; \
+	signoff run signoff/rouen_che_spares.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) spares-own-checks || status=1; \
+	exit $$status
+
+.PHONY: signoff-spares
+include tools/spares_equivalence.mk
