@@ -34,6 +34,7 @@ include eco/mbist_gating/eco.mk
 include eco/mbist_gating/bench.mk
 include eco/mbist_gating/power.mk
 include eco/spares/eco.mk
+include eco/spares/bench.mk
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

@@ -621,6 +621,21 @@ def run_memory_test(select=MBIST_SELECT_ALL, fault=None):
     return MemoryTestResult(registers, fail_bits << 8 | MBIST_DONE, MBIST_BUSY_CYCLES)
 
 
+# Revision register
+
+REG_REVISION = 0x000A
+REVISION_MAJOR = 1
+REVISION_MINOR = 3
+METAL_REVISIONS = 16
+
+
+def revision_word(metal):
+    """REVISION as read on a release whose METAL field is the given metal revision."""
+    if not 0 <= metal < METAL_REVISIONS:
+        raise ValueError(f"METAL {metal} does not fit in four bits")
+    return REVISION_MAJOR << 12 | REVISION_MINOR << 8 | metal
+
+
 def main():
     parser = argparse.ArgumentParser(description="Print the warm-up cycle estimate for each number of lanes.")
     parser.add_argument("--codes", type=int, default=MAX_CODES, help="number of codes K")

@@ -414,6 +414,18 @@ class MemoryTest(unittest.TestCase):
                 check_fail_registers(wrong, actual)
 
 
+class Revision(unittest.TestCase):
+
+    def test_release_words(self):
+        self.assertEqual(model.revision_word(0), 0x0000_1300)
+        self.assertEqual(model.revision_word(1), 0x0000_1301)
+        self.assertEqual(model.revision_word(15), 0x0000_130F)
+
+    def test_metal_out_of_range(self):
+        for metal in (-1, 16):
+            with self.assertRaises(ValueError, msg=str(metal)):
+                model.revision_word(metal)
+
 class CommittedCase(unittest.TestCase):
 
     def test_small_case(self):
@@ -447,6 +459,10 @@ class CommittedCase(unittest.TestCase):
         for line, fault in enumerate(faults):
             result = model.run_memory_test(model.MBIST_SELECT_ALL, fault)
             check_fail_registers(expected[6 * line:6 * line + 6], result.fail_registers)
+
+    def test_revision_case(self):
+        words = read_hex(CASES_FOLDER / "revision_expected.mem")
+        self.assertEqual(words, [model.revision_word(metal) for metal in range(model.METAL_REVISIONS)])
 
 
 if __name__ == "__main__":

@@ -68,7 +68,7 @@
       "+test=workload +review=DR-5",
       "+test=stalls +review=DR-9,DR-11",
       "+test=drx,arith +review=DR-1,DR-4",
-      "+test=regs,reset_cut +review=DR-2",
+      "+test=revision,regs,reset_cut +review=SP-5,DR-2 +revision_metal=0",
       "+test=resets +review=DR-2",
       "+test=resets +review=DR-2 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=jd,scan_mode +review=DR-3,DR-8,DR-10",

@@ -2,7 +2,7 @@
 
 SPARES_DIR ?= $(BUILD)/eco/spares
 SPARES_SRC := $(SPARES_DIR)/src
-SPARES_PATCHES := $(GATING_PATCHES) eco/spares/rtl.patch $(wildcard eco/spares/tb.patch)
+SPARES_PATCHES := $(GATING_PATCHES) eco/spares/rtl.patch eco/spares/tb.patch
 SPARES_RTL = $(addprefix $(SPARES_SRC)/,$(shell cat eco/spares/rtl_files.txt 2>/dev/null))
 
 # Expected METAL field of REVISION, 0 in release 1.3
