@@ -35,6 +35,7 @@ include eco/mbist_gating/bench.mk
 include eco/mbist_gating/power.mk
 include eco/spares/eco.mk
 include eco/spares/bench.mk
+include eco/spares/checks.mk
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
@@ -64,18 +65,25 @@ SIGNOFF_GATING := signoff run signoff/rouen_che_mbist_gating.toml -j $(THREADS)
 gating-function-check: gating-src
 	$(SIGNOFF_GATING) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/gating_function
 
-# The function checks of the three releases and their layouts run side by side
+# The spare cells and REVISION ECO's sources and bench
+SIGNOFF_SPARES := signoff run signoff/rouen_che_spares.toml -j $(THREADS)
+
+spares-function-check: spares-src
+	$(SIGNOFF_SPARES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/spares_function
+
+# The function checks of the four releases and their layouts run side by side
 ci-functions: model-check function-check mbist-function-check gating-function-check gating-cases-check \
-		gating-bench gating-bench-1.1 test-gating-checker
+		gating-bench gating-bench-1.1 test-gating-checker spares-function-check spares-bench test-spares-bench
 
 ci-layouts: place check-floorplan test-floorplan-check equivalence early-check bist-clock-check \
 		test-bist-clock-check eco-equivalence gating-bist-clock-check gating-latency test-gating-latency-check \
-		gating-equivalence
+		gating-equivalence spares-equivalence
 
 ci:
-	$(MAKE) eco-src gating-src
-	$(MAKE) -j2 ci-functions ci-layouts
-	$(MAKE) gating-toggle-check test-gating-toggle-check
+	$(MAKE) eco-src gating-src spares-src
+	$(MAKE) -j3 ci-functions ci-layouts
+	$(MAKE) gating-toggle-check test-gating-toggle-check spares-check test-spares-check spares-metal-bench
 	@echo "ci: every step passed"
 
-.PHONY: model-check function-check early-check mbist-function-check gating-function-check ci-functions ci-layouts
+.PHONY: model-check function-check early-check mbist-function-check gating-function-check spares-function-check
+.PHONY: ci-functions ci-layouts

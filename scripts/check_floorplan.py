@@ -25,6 +25,8 @@ COMB_MEM_HEIGHT_UM = 600.0
 MACRO_GAP_UM = 20.0
 BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1|inv_\d+)$")
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "L_HI", "L_LO", "GCLK"}
+SPARE = re.compile(r"spare_\d+_")
+FLOP_OUTPUTS = ("Q", "Q_N")
 GROUPS = ["utilization", "keepouts", "pins", "macros", "chains", "layers"]
 
 SETTINGS_SCRIPT = r"""
@@ -386,8 +388,24 @@ def check_chains(report, layout, settings, sizes):
     seen &= flops
     report.check("chains", "count", int(settings["scan_chain_count"]) == CHAINS and not
                  any("broken" in fault for fault in faults), f"{len(lengths)} chains of {CHAINS}")
-    report.check("chains", "every scan flop on a chain", seen == flops,
-                 f"{len(seen)} of {len(flops)} flops")
+
+    # Set apart the spare flops
+    # A spare flop is on no chain by design, but only while nothing loads its outputs.
+    loaded_spares = {}
+    for name in sorted(name for name in flops if SPARE.match(name)):
+        reached = [f"{inst} {pin}" for output in FLOP_OUTPUTS
+                   for inst, pin in layout.nets.get(net_of.get((name, output)), []) if inst != name]
+        if reached:
+            loaded_spares[name] = reached
+    spares = {name for name in flops if SPARE.match(name)} - set(loaded_spares)
+    expected = flops - spares
+    off_chains = sorted(expected - seen)
+    detail = f"{len(seen & expected)} of {len(expected)} flops, {len(spares)} spare flops with unloaded outputs apart"
+    if off_chains:
+        detail += f"; on no chain: {', '.join(off_chains[:3])}" + (" and more" if len(off_chains) > 3 else "")
+    for name, reached in list(loaded_spares.items())[:3]:
+        detail += f"; spare flop {name} has a loaded output: {', '.join(reached[:3])}"
+    report.check("chains", "every scan flop on a chain", not off_chains and not loaded_spares, detail)
     spread = max(lengths) - min(lengths) if lengths else 0
     report.check("chains", "balance", bool(lengths) and spread <= CHAIN_SPREAD,
                  f"{min(lengths, default=0)} to {max(lengths, default=0)} flops")

@@ -9,6 +9,8 @@ SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq?_\d+$")
 LOCKUP_LATCH = re.compile(r"sg13g2_dllrq_\d+$")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
+SPARE = re.compile(r"spare_\d+_")
+FLOP_OUTPUTS = ("Q", "Q_N")
 TOKEN = re.compile(r"\s*(\\\S+|[A-Za-z_][\w$]*|\d+'[bodhBODH][0-9a-fA-FxzXZ_]+|\d+|[()\[\]{}.,:;=#])")
 
 
@@ -256,6 +258,37 @@ class ChainWalk:
             net = pins["Q"]
 
 
+def flat_nets(net):
+    if isinstance(net, tuple):
+        return [bit for part in net for bit in flat_nets(part)]
+    return [net]
+
+
+def net_connections(netlist):
+    """Each net's instance pins, ports and assignments."""
+    connections = {}
+    for instance, (master, pins) in netlist.instances.items():
+        for pin, net in pins.items():
+            for bit in flat_nets(net):
+                connections.setdefault(bit, []).append((instance, f"{instance}.{pin}"))
+    for port in netlist.ports:
+        connections.setdefault(port, []).append((None, f"port {port}"))
+    for target, source in netlist.assigns:
+        for bit in flat_nets(source):
+            connections.setdefault(bit, []).append((None, f"assignment to {target}"))
+    return connections
+
+
+def output_loads(netlist, connections, flop):
+    master, pins = netlist.instances[flop]
+    loads = []
+    for pin in FLOP_OUTPUTS:
+        for net in flat_nets(pins.get(pin, ())):
+            if "'" not in net:
+                loads += [where for instance, where in connections.get(net, []) if instance != flop]
+    return loads
+
+
 def main():
     parser = argparse.ArgumentParser(description="Walk the scan chains of a gate-level netlist.")
     parser.add_argument("netlist")
@@ -282,8 +315,21 @@ def main():
         polarity = ", inverting" if inverted else ""
         print(f"chain {index}: {len(flops)} flops, {flops[0]} to {flops[-1]}{lockup}{polarity}", flush=True)
     scan_flops = {name for name, (master, pins) in netlist.instances.items() if SCAN_FLOP.match(master)}
-    off_chains = sorted(scan_flops - on_chains)
-    print(f"scan flops: {len(scan_flops)}, on chains: {len(on_chains)}")
+
+    # Set apart the spare flops
+    # A spare flop is on no chain by design. It is set apart only while nothing loads its outputs, because a loaded
+    # spare has been taken into use and must then be stitched like any other flop.
+    loaded_spares = {}
+    spare_names = sorted(name for name in scan_flops if SPARE.match(name))
+    connections = net_connections(netlist) if spare_names else {}
+    for name in spare_names:
+        loads = output_loads(netlist, connections, name)
+        if loads:
+            loaded_spares[name] = loads
+    spare_flops = set(spare_names) - set(loaded_spares)
+    off_chains = sorted(scan_flops - on_chains - spare_flops)
+    print(f"scan flops: {len(scan_flops)}, on chains: {len(on_chains)}, "
+          f"spare flops with unloaded outputs: {len(spare_flops)}")
 
     # Write the lengths for the testbench
     if args.plusargs:
@@ -298,10 +344,17 @@ def main():
                     out.write(f"{index} {position} {name}\n")
         print(f"wrote {args.list}")
 
+    faults = []
     if off_chains:
         for name in off_chains[:10]:
             print(f"error: scan flop {name} is on no chain")
-        print(f"FAIL scan chain walk: {len(off_chains)} scan flops on no chain")
+        faults.append(f"{len(off_chains)} scan flops on no chain")
+    if loaded_spares:
+        for name, loads in list(loaded_spares.items())[:10]:
+            print(f"error: spare flop {name} has a loaded output: {', '.join(loads[:4])}")
+        faults.append(f"{len(loaded_spares)} spare flops with a loaded output")
+    if faults:
+        print(f"FAIL scan chain walk: {'; '.join(faults)}")
         return 1
     print("PASS scan chain walk")
     return 0

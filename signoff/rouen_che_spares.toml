@@ -142,6 +142,60 @@ command = "mkdir -p build/eco/spares/fault && cp build/eco/spares/flow/final/rou
 says = "FAIL stall_fanout slack"
 needs = ["build/eco/spares/flow/final/rouen_che.def", "build/eco/spares/flow/final/rouen_che_slow.spef", "build/eco/spares/flow/final/rouen_che_fast.spef"]
 
+# Spare flops are set apart from the chains only while their outputs drive
+# nothing (review SP-1). The scan walk and the floorplan check must still
+# refuse a functional flop taken off its chain and a spare flop whose output
+# is loaded, each made by one edit file for the netlist and the DEF.
+[[fault]]
+name = "spares_flop_off_chain_scan"
+build = "sed -i -f tests/cases/spares_flop_off_chain.sed build/eco/spares/flow/final/rouen_che.v"
+command = "make scan-check LAYOUT_DIR=build/eco/spares/flow CHECK_DIR=build/eco/spares/checks SCAN_NETLIST=build/eco/spares/flow/final/rouen_che.v -o build/eco/spares/flow/final/rouen_che.odb -o build/eco/spares/flow/final/rouen_che.v"
+says = "scan flops on no chain"
+needs = ["build/eco/spares/flow/final/rouen_che.v"]
+
+[[fault]]
+name = "spares_flop_loaded_scan"
+build = "sed -i -f tests/cases/spares_flop_loaded.sed build/eco/spares/flow/final/rouen_che.v"
+command = "make scan-check LAYOUT_DIR=build/eco/spares/flow CHECK_DIR=build/eco/spares/checks SCAN_NETLIST=build/eco/spares/flow/final/rouen_che.v -o build/eco/spares/flow/final/rouen_che.odb -o build/eco/spares/flow/final/rouen_che.v"
+says = "spare flops with a loaded output"
+needs = ["build/eco/spares/flow/final/rouen_che.v"]
+
+[[fault]]
+name = "spares_flop_off_chain_floorplan"
+build = "sed -i -f tests/cases/spares_flop_off_chain.sed build/eco/spares/flow/final/rouen_che.def"
+command = "python3 scripts/check_floorplan.py --only chains build/eco/spares/flow/final/rouen_che.def"
+says = "on no chain: u_regs.g_code"
+needs = ["build/eco/spares/flow/final/rouen_che.def"]
+
+[[fault]]
+name = "spares_flop_loaded_floorplan"
+build = "sed -i -f tests/cases/spares_flop_loaded.sed build/eco/spares/flow/final/rouen_che.def"
+command = "python3 scripts/check_floorplan.py --only chains build/eco/spares/flow/final/rouen_che.def"
+says = "spare flop spare_40_flop has a loaded output"
+needs = ["build/eco/spares/flow/final/rouen_che.def"]
+
+# The spare check reads the 1.2 layout for its budgets.
+[[fault]]
+name = "spares_cluster_removed"
+build = "sed -i -f tests/cases/spares_cluster_removed.sed build/eco/spares/flow/final/rouen_che.def"
+command = "python3 scripts/check_spares.py --previous build/eco/mbist_gating/flow/final/rouen_che.def build/eco/spares/flow/final/rouen_che.def"
+says = "FAIL clusters: count"
+needs = ["build/eco/spares/flow/final/rouen_che.def", "build/eco/mbist_gating/flow/final/rouen_che.def"]
+
+[[fault]]
+name = "spares_input_open"
+build = "sed -i -f tests/cases/spares_input_open.sed build/eco/spares/flow/final/rouen_che.def"
+command = "python3 scripts/check_spares.py --previous build/eco/mbist_gating/flow/final/rouen_che.def build/eco/spares/flow/final/rouen_che.def"
+says = "FAIL ties: spare inputs"
+needs = ["build/eco/spares/flow/final/rouen_che.def", "build/eco/mbist_gating/flow/final/rouen_che.def"]
+
+[[fault]]
+name = "spares_tiehi_removed"
+build = "sed -i -f tests/cases/spares_tiehi_removed.sed build/eco/spares/flow/final/rouen_che.def"
+command = "python3 scripts/check_spares.py --previous build/eco/mbist_gating/flow/final/rouen_che.def build/eco/spares/flow/final/rouen_che.def"
+says = "FAIL metal: bit 2"
+needs = ["build/eco/spares/flow/final/rouen_che.def", "build/eco/mbist_gating/flow/final/rouen_che.def"]
+
 # Committed hand-off views of release 1.3, written again by every make signoff
 [[rebuilt]]
 committed = "handoff/spares/rouen_che.lef"

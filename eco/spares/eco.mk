@@ -153,7 +153,7 @@ spares-bist-clock-check: $(SPARES_FLOW)/final/rouen_che.def scripts/check_bist_c
 	python3 scripts/check_bist_clock.py $<
 
 spares-own-checks: spares-scan-check spares-reset-check spares-skew-check spares-stall-check \
-	spares-chip-layers-check spares-floorplan-check spares-bist-clock-check spares-latency
+	spares-chip-layers-check spares-floorplan-check spares-bist-clock-check spares-latency spares-check
 
 # Hand-off views of release 1.3
 SPARES_HANDOFF_DIR := $(SPARES_DIR)/handoff
