@@ -47,7 +47,7 @@ $(SPARES_NETLIST): $(SPARES_SRC)/rtl.txt tools/synth.tcl $(SDC_FILES) $(SYNTH_DI
 # extraction, streaming and fill use the 1.0 flow's scripts on the ECO's
 # folder, so the views are made exactly as those of 1.0 to 1.2.
 SPARES_FLOW := $(SPARES_DIR)/flow
-SPARES_STAGES := revision spares repair route
+SPARES_STAGES := revision spares repair wires
 SPARES_START := $(GATING_FLOW)/final/rouen_che.odb
 SPARES_EDITS := $(SPARES_FLOW)/edits.tcl
 spares_env = FLOW_BUILD=$(abspath $(SPARES_FLOW)) FLOW_SDC=$(abspath $(FLOW_SDC)) FUNC_SDC=$(abspath $(FUNC_SDC)) \
@@ -71,7 +71,35 @@ $(SPARES_FLOW)/%/rouen_che.odb: eco/spares/%.tcl eco/spares/spares_common.tcl ec
 $(SPARES_FLOW)/revision/rouen_che.odb: $(SPARES_START) $(SPARES_EDITS)
 $(SPARES_FLOW)/spares/rouen_che.odb: $(SPARES_FLOW)/revision/rouen_che.odb
 $(SPARES_FLOW)/repair/rouen_che.odb: $(SPARES_FLOW)/spares/rouen_che.odb $(FLOW_SDC) $(SDC_FILES)
-$(SPARES_FLOW)/route/rouen_che.odb: $(SPARES_FLOW)/repair/rouen_che.odb $(FLOW_SDC) $(SDC_FILES)
+$(SPARES_FLOW)/wires/rouen_che.odb: $(SPARES_FLOW)/repair/rouen_che.odb $(FLOW_SDC) $(SDC_FILES)
+$(SPARES_FLOW)/wires/rouen_che.def: $(SPARES_FLOW)/wires/rouen_che.odb ;
+
+# Fill the routed layout once before the final stages
+# The repair against the fill extracts the routed layout with this fill in
+# it. The final GDS is filled again after the repair.
+$(SPARES_FLOW)/wires/rouen_che_unfilled.gds: $(SPARES_FLOW)/wires/rouen_che.def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $< --top rouen_che --map $(PLATFORM_DIR)/sg13g2.map \
+		$(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(LAYOUT_GDS)) --out $@
+
+$(SPARES_FLOW)/wires/rouen_che.gds $(SPARES_FLOW)/wires/fill_rects.txt: SHELL := /bin/bash
+$(SPARES_FLOW)/wires/rouen_che.gds $(SPARES_FLOW)/wires/fill_rects.txt: .SHELLFLAGS := -o pipefail -c
+$(SPARES_FLOW)/wires/rouen_che.gds: $(SPARES_FLOW)/wires/rouen_che_unfilled.gds scripts/fill_gds.py
+	mkdir -p $(SPARES_FLOW)/wires/fill
+	$(PYTHON_EXE) scripts/fill_gds.py --gds $< --top rouen_che --kit $(PDK_ROOT)/ihp-sg13g2 \
+		--work $(SPARES_FLOW)/wires/fill --out $@ 2>&1 | tee $(SPARES_FLOW)/wires/fill/fill.log
+
+$(SPARES_FLOW)/wires/fill_rects.txt: $(SPARES_FLOW)/wires/rouen_che.gds scripts/fill_rects.py
+	$(PYTHON_EXE) scripts/fill_rects.py --gds $< --top rouen_che --out $@ 2>&1 | tee $(@D)/fill_rects.log
+
+# Repair the paths that the fill makes miss
+$(SPARES_FLOW)/route/rouen_che.odb: SHELL := /bin/bash
+$(SPARES_FLOW)/route/rouen_che.odb: .SHELLFLAGS := -o pipefail -c
+$(SPARES_FLOW)/route/rouen_che.odb: $(SPARES_FLOW)/wires/rouen_che.odb $(SPARES_FLOW)/wires/fill_rects.txt \
+		eco/spares/fill_repair.tcl eco/spares/spares_common.tcl eco/mbist/eco_common.tcl flow/common.tcl \
+		flow/settings.tcl flow/corners.tcl $(FLOW_SDC) $(SDC_FILES)
+	mkdir -p $(@D)
+	$(spares_env) FILL_RECTS=$(abspath $(SPARES_FLOW)/wires/fill_rects.txt) $(pnr_command) eco/spares/fill_repair.tcl \
+		2>&1 | tee $(@D)/fill_repair.log
 
 # Check, extract and stream with the 1.0 flow's scripts
 $(SPARES_FLOW)/final/rouen_che.odb: SHELL := /bin/bash
@@ -97,9 +125,9 @@ $(SPARES_FLOW)/final/rouen_che.gds: $(SPARES_FLOW)/final/rouen_che_unfilled.gds 
 	$(PYTHON_EXE) scripts/fill_gds.py --gds $< --top rouen_che --kit $(PDK_ROOT)/ihp-sg13g2 \
 		--work $(SPARES_FLOW)/fill --out $@ 2>&1 | tee $(SPARES_FLOW)/fill/fill.log
 
-.PHONY: spares-edits spares-layout spares-final $(addprefix spares-,$(SPARES_STAGES))
+.PHONY: spares-edits spares-layout spares-final $(addprefix spares-,$(SPARES_STAGES) route)
 spares-edits: $(SPARES_EDITS)
-$(addprefix spares-,$(SPARES_STAGES)): spares-%: $(SPARES_FLOW)/%/rouen_che.odb
+$(addprefix spares-,$(SPARES_STAGES) route): spares-%: $(SPARES_FLOW)/%/rouen_che.odb
 spares-layout: $(SPARES_FLOW)/route/rouen_che.odb
 spares-final: $(SPARES_FLOW)/final/timing_summary.rpt $(SPARES_FLOW)/final/rouen_che.gds
 

@@ -20,6 +20,11 @@ set spare_cells {
 set spare_ties 4
 set spare_tie_loads 8
 
+# Setup margin of the repair against the metal fill
+# The repair times the nets that it changes without the fill, so it keeps
+# this much in hand on the failing paths.
+set eco_fill_margin 0.3
+
 # Grid of the clusters, in um
 set spare_pitch 200.0
 set macro_halo 10.0

@@ -1,4 +1,4 @@
-# Spare cells and revision ECO: detailed routing, antennas and fill
+# Spare cells and revision ECO: detailed routing, antennas and fillers
 
 source [file join [file dirname [info script]] .. .. flow common.tcl]
 source [file join [file dirname [info script]] .. .. flow corners.tcl]
@@ -14,7 +14,7 @@ set_routing_layers -signal $route_layers -clock $route_layers
 set_dont_use $dont_use_cells
 keep_start_design
 keep_spares
-set dir $flow_dir/route
+set dir $flow_dir/wires
 file mkdir $dir
 
 # Route the nets that changed
@@ -83,4 +83,4 @@ global_connect
 check_supplies
 check_placement -verbose
 check_start_cells
-save_stage route
+save_stage wires def
