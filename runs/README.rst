@@ -31,6 +31,7 @@ Run Commit   Stage reached             WNS     TNS     Hold   Overflow DRC  Core
 24  ba3b4c2  1.2 power by phase        --      --      --     --       --   2186 x 1448
 25  56c8967  three releases, PASS      +0.154  0.000   +0.061 0        0    2186 x 1448
 26  46f3a8b  release, SIGNOFF PASS     +0.154  0.000   +0.061 0        0    2186 x 1448
+27  e68c54a  1.3 ECO, sign-off items   +0.306  0.000   +0.061 0        0    2186 x 1448
 === ======== ========================= ======= ======= ====== ======== ==== ================
 
 Run 07's DRC count is the two global density rules that ``signoff/pending``
@@ -57,7 +58,9 @@ release run of the final commit, with the same result as run 20. Run 23 is
 the first layout of release 1.2, by ECO on the 1.1 layout, run 24 its power
 by phase, and run 25 the record run of all three releases, whose row gives
 release 1.2's figures. Run 26 is the release run of all three, which rebuilt
-run 25's layouts byte for byte but for the GDS header.
+run 25's layouts byte for byte but for the GDS header. Run 27 is the first
+layout of release 1.3, by ECO on the 1.2 layout, with its repair against the
+metal fill; its slacks are the sign-off's on the final layout of that run.
 
 Hold before the clock tree is not meaningful; it is listed for completeness.
 Overflow and DRC need global and detailed routing, which runs 01 and 02 did
