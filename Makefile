@@ -36,6 +36,9 @@ include eco/mbist_gating/power.mk
 include eco/spares/eco.mk
 include eco/spares/bench.mk
 include eco/spares/checks.mk
+include eco/spares/power.mk
+include eco/spares/fill_timing.mk
+include eco/spares/metal_trial.mk
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
