@@ -76,7 +76,7 @@ spares-function-check: spares-src
 
 # The function checks of the four releases and their layouts run side by side
 ci-functions: model-check function-check mbist-function-check gating-function-check gating-cases-check \
-		gating-bench gating-bench-1.1 test-gating-checker spares-function-check spares-bench test-spares-bench
+		gating-bench gating-bench-1.1 test-gating-checker spares-function-check spares-bench
 
 ci-layouts: place check-floorplan test-floorplan-check equivalence early-check bist-clock-check \
 		test-bist-clock-check eco-equivalence gating-bist-clock-check gating-latency test-gating-latency-check \
@@ -85,7 +85,8 @@ ci-layouts: place check-floorplan test-floorplan-check equivalence early-check b
 ci:
 	$(MAKE) eco-src gating-src spares-src
 	$(MAKE) -j3 ci-functions ci-layouts
-	$(MAKE) gating-toggle-check test-gating-toggle-check spares-check test-spares-check spares-metal-bench
+	$(MAKE) gating-toggle-check test-gating-toggle-check spares-check test-spares-check spares-metal-bench \
+		test-spares-bench
 	@echo "ci: every step passed"
 
 .PHONY: model-check function-check early-check mbist-function-check gating-function-check spares-function-check
