@@ -104,6 +104,63 @@ with the fill is +0.115 ns setup and +0.073 ns hold, both positive. The
 figures with fill are an upper bound on its effect, because the extractor
 takes the floating fill as ground.
 
+Power by phase
+--------------
+
+``make spares-power-phases`` runs the power by phase of run 24 on the final
+1.3 netlist and parasitics, with the same workload, windows and gate toggle
+check, and judges each window against the 1.2 budgets. Figures at the
+typical corner, 1.20 V 25 C, in mW:
+
+=================================== ====== ====== ====== ====== ======
+Window                              1.0    1.1    1.2    1.3    Budget
+=================================== ====== ====== ====== ====== ======
+reset and register set-up           4.93   12.21  5.05   5.06   5.18
+DRX capture, engine gate off        5.53   12.81  5.62   5.63   5.81
+wake-up                             31.02  41.72  31.34  31.36  32.57
+warm-up correlation                 57.58  68.68  58.15  58.17  60.46
+warm-up tracking                    43.94  54.96  44.40  44.42  46.14
+warm-up matrix preparation          56.41  67.86  57.27  57.29  59.23
+warm-up wait for live entry         34.82  45.70  35.11  35.12  36.56
+live operation                      38.06  49.05  38.46  38.48  39.96
+DRX capture, engine gate forced on  32.67  43.44  32.96  32.97  34.30
+memory test                         --     96.66  96.69  96.97  97.63
+whole workload, length-weighted     21.02  30.01  21.26  21.27  --
+=================================== ====== ====== ====== ====== ======
+
+Every window is within its budget. The memory test draws 0.28 mW more than
+in 1.2, from the buffers of the repair against the fill on the compare
+paths. The spares add 0.32 uW of leakage at the typical corner and 1.26 uW
+at the slow corner. The 1.0 and 1.1 columns are typed in from runs 09 and
+19. The power report reads every cell pin's activity, and the 1,236 outputs
+of the spares and the unused tie-highs are on no net, so the 1.3 report
+gives them no toggles before it runs (``eco/spares/power_report.tcl``).
+
+Metal-only trial
+----------------
+
+``make spares-metal-trial`` moves METAL bit 0 to its tie-high in a copy of
+this layout's DEF, by metal and via shapes only, and runs the sign-off's
+frozen item on it with ``base_layers`` kept
+(``signoff/rouen_che_spares_metal_trial.toml``). It is a trial, not a
+release. The change took 18 s::
+
+    removed: Via1_XY at (49.920, 1008.630) um on u_revision.g_metal[0].u_metal_tie.u_low/L_LO
+    method: every one of 132 Metal2 paths comes too close to another shape (the last: Metal2 at 0.000 um from net gating._01003_, 0.210 um needed), so a path is searched on the routing tracks of Metal1 to Metal3
+    added: Via2_XY at (51.360, 1008.840) um
+    added: Metal2 wire from (51.360, 1006.740) to (51.360, 1008.840) um, 2.100 um between centres
+    added: Via1_XY at (51.360, 1006.740) um
+    added: Metal1 wire from (51.840, 1006.740) to (51.360, 1006.740) um, 0.480 um between centres
+    PASS  frozen       5 of 5 items passed, 80 s
+
+The change touches Metal1, Via1, Metal2 and Via2 and leaves a short Metal2
+stub with its Via2 at the old landing. A 1.2 wire on Metal2 runs over the
+tie-high's output pin, so the new connection leaves the pin on Metal1. The
+router's own check finds no marker in a 20 um window around the change,
+before or after. Antennas, extraction, timing and LVS were not run on the
+trial. The gate-level bench on the same swap reads 0x00001301 and passes
+told to expect 1, and fails told to expect 0 (``make spares-metal-bench``).
+
 Not checked here: the fill of the first pass is reused for the repair, so a
 buffer that the repair places where that fill lay is timed against fill that
 the final GDS no longer has. The final fill timing above is measured on the
