@@ -798,6 +798,15 @@ edge of that macro. That side is south of the north SRAM strip, and north of the
 sample banks and of the combined memory on the east edge. Every cluster is
 then placed on the free sites nearest its point.
 
+The core, 2,186.4 by 1,447.7 um, is divided into 11 by 8 squares of 198.8
+by 181.0 um, the fewest whose sides stay within 200 um, and each square's
+middle is a grid point. That gives 88 clusters, of which 22 move out of an
+SRAM and its halo: ten under the north strip and four above each of the
+south SRAMs and the combined memory. A cluster's cells are placed widest
+first, each on the free span nearest the point, with halos and blockages
+taken as full. Where the rows are nearly full, the flop, 38 sites wide, can
+therefore lie farther from the point than the gates.
+
 The reach of the spares is the largest distance from a standard cell to the
 nearest placed cluster, counted as the distance in x plus the distance in y
 and measured on the layout (``make spares-check``). A full 200 um grid would
@@ -813,9 +822,12 @@ They are on no clock tree and in no scan chain. Each instance is named
 ``spare_<cluster>_<kind>``, so that a later metal-only ECO can name the
 cells that it uses.
 
-Where the fill of the 1.3 layout brings a path to negative slack, the path
-can be repaired by resizing or buffering the 1.2 cells on it. No 1.2 cell is
-moved or removed.
+Where the metal fill of the 1.3 layout brings a path to negative slack, the
+path can be repaired by resizing or buffering the 1.2 cells on it. No 1.2
+cell is moved or removed. The ECO fills its routed layout once, extracts it
+with that fill taken as ground, and repairs only the paths and nets that then
+miss 0.3 ns of setup or a slew or capacitance limit. The final GDS is filled
+again after the repair.
 
 Ties
 ~~~~
@@ -844,14 +856,18 @@ other flop that is off a chain, and on a spare flop whose output is loaded.
 Budgets
 ~~~~~~~
 
-=============================== ==================================================
-Figure                          Budget for release 1.3
-=============================== ==================================================
-spare cells                     2 to 3% of the 52,752 placed cells of release
-                                1.2, which is 70 to 90 clusters
-utilization                     at most 1 point above the 58.5% of release 1.2
-reach                           at most 250 um in x plus y
-=============================== ==================================================
+=============== =================================== =============================
+Figure          Budget for release 1.3              Release 1.3 (run 27)
+=============== =================================== =============================
+spare cells     2 to 3% of the 52,752 placed cells  1,496 in 88 clusters, 2.84%
+                of release 1.2, which is 70 to 90
+                clusters
+revision unit   under 60 cells, its OR gates and    33 cells
+                tie pairs included
+utilization     at most 1 point above the 58.5% of  +0.59 points before the
+                release 1.2                         repair against the fill
+reach           at most 250 um in x plus y          229.7 um
+=============== =================================== =============================
 
 Metal-programmable revision
 ---------------------------

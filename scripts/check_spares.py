@@ -43,6 +43,7 @@ UTILIZATION_RISE_PCT = 1.0
 # Revision unit
 METAL_BITS = 4
 METAL_CELL = "u_revision.g_metal[{bit}].u_metal_tie.u_{side}"
+REVISION_PREFIXES = ("u_revision.", "eco.revision.")
 METAL_SIDES = {"low": (TIE_LOW, "L_LO"), "high": (TIE_HIGH, "L_HI")}
 PAIR_GAP_SITES = 3
 
@@ -558,13 +559,18 @@ def main():
                  f"{spares} spares, {share:.2f}% of {before} placed cells (standard cells with a place, fillers "
                  f"left out)")
 
-    # List the revision unit's cells
-    new = sorted(name for name, (master, place) in layout.components.items()
-                 if name not in previous.components and not name.startswith("spare_")
-                 and not lef.physical_only(master))
+    # List the revision unit's cells apart from the repairs' buffers
+    added = sorted(name for name, (master, place) in layout.components.items()
+                   if name not in previous.components and not name.startswith("spare_")
+                   and not lef.physical_only(master))
+    new = [name for name in added if name.startswith(REVISION_PREFIXES)]
+    repairs = [name for name in added if not name.startswith(REVISION_PREFIXES)]
     by_master = Counter(layout.components[name][0] for name in new)
     for name in new:
         print(f"  new cell {name} {layout.components[name][0]}")
+    repair_masters = Counter(layout.components[name][0] for name in repairs)
+    print(f"note: {len(repairs)} other new cells, the repairs' buffers and inverters: "
+          + (", ".join(f"{master} {count}" for master, count in sorted(repair_masters.items())) or "none"))
     gone = [name for name, (master, place) in previous.components.items()
             if name not in layout.components and not lef.physical_only(master)]
     if gone:
