@@ -221,7 +221,7 @@ signoff-spares: $(SPARES_FLOW)/final/rouen_che.gds $(SPARES_FLOW)/final/timing_s
 include tools/spares_equivalence.mk
 
 # Draw the spares and the revision unit over the 1.2 cells
-SPARES_PICTURE_RUN ?= run 27
+SPARES_PICTURE_RUN ?= run 28
 doc/images/rouen_che_spares.png: $(SPARES_FLOW)/final/rouen_che.def scripts/eco_picture.py scripts/layout_cells.py
 	$(PYTHON_EXE) scripts/eco_picture.py $< --scheme spares --start $(SPARES_FLOW)/start_cells.txt \
 		--title "Spare cells and REVISION on release 1.2, $(SPARES_PICTURE_RUN)" --width 900 --out $@
