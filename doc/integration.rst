@@ -335,11 +335,51 @@ The 1.2 constraints differ from 1.1's only in the register named as the
 reference pin of the ``clk_core`` port budgets, which is the register
 nearest the new mean arrival; the ``clk_reg`` budgets are unchanged.
 
+Release 1.3
+-----------
+
+Release 1.3 adds spare cells and the REVISION register (specification,
+Spare cells and Metal-programmable revision). The ports, pins, pin order,
+outline, abstract, modes and the timing of a test are those of release 1.2.
+What software sees change is REVISION at 0x000A, which reads 0x00001300 in
+1.3 and zero in 1.0 to 1.2 (doc/interface.rst, Revision register). Read it
+to tell the releases apart, since ID reads the same in all four. A later
+metal-only revision of 1.3 changes only the METAL field and the metal and
+via layers, so a chip that takes 1.3 can take such a revision with new
+metal masks alone.
+
+The LEF is the same as 1.2's, byte for byte, and so are the constraints of
+both modes. Power rises by at most 0.28 mW in any window, in the memory
+test, and every 1.2 budget holds (run 27):
+
+===================================== ======== ======== ==========
+Window                                1.2 (mW) 1.3 (mW) 1.2 budget
+===================================== ======== ======== ==========
+reset and register set-up             5.05     5.06     5.18
+DRX capture                           5.62     5.63     5.81
+warm-up correlation                   58.15    58.17    60.46
+live operation                        38.46    38.48    39.96
+memory test                           96.69    96.97    97.63
+===================================== ======== ======== ==========
+
+The timing views move by a few tens of picoseconds. Against the 1.2 views,
+the 1.3 views give ``clk_core``'s insertion delay up to 0.008 ns longer
+slow and 0.003 ns fast, and clock-to-output between 0.027 ns shorter and
+0.069 ns longer slow, and between 0.010 ns shorter and 0.022 ns longer
+fast. Setup constraints move by -0.034 to +0.050 ns and hold constraints by
+-0.046 to +0.034 ns at the slow corner, and by about a third of that at the
+fast corner. Run your own timing with the 1.3 views.
+
+The block's metal fill now loads its timing less: the 1.3 ECO buffers the
+memory test's long compare nets, which the fill took to -0.942 ns in 1.2 by
+the method of run 13, so that setup stays at +0.075 ns with the fill in
+1.3 (run 27).
+
 Open items
 ----------
 
 The figures in this table are from runs 14 (release 1.0), 18 (release
-1.1) and 25 (release 1.2).
+1.1), 25 (release 1.2) and 27 and 28 (release 1.3).
 
 ============================= =================================================
 Item                          Reason
@@ -352,10 +392,11 @@ equivalence                   The sign-off's RTL equivalence item settles some
                               placed netlist that CI runs covers every point.
 size                          The plan estimated about 32,000 placed cells.
                               Release 1.0 places 47,040 instances at 8 lanes,
-                              the smallest size, release 1.1 places 52,738 and
-                              release 1.2 52,752. The outline is frozen, so the
-                              die size given under Pins stands for all three.
-latency window in 1.2         Five memory-test units end 35 to 78 ps later
+                              the smallest size, release 1.1 places 52,738,
+                              release 1.2 52,752 and release 1.3 54,591.
+                              The outline is frozen, so the die size given
+                              under Pins stands for all four.
+latency window in 1.2, 1.3    Five memory-test units end 35 to 78 ps later
                               than in 1.1 at the slow corner, against the
                               specification's window of 0 to 30 ps; none is
                               early, and sign-off timing passes. Nothing at
@@ -363,4 +404,10 @@ latency window in 1.2         Five memory-test units end 35 to 78 ps later
 mutants                       One mutant survives the testbench. It changes a
                               branch of the sequencer that no input reaches,
                               which a formal proof shows (Rouen-CHE, Status).
+fill timing of 1.1 and 1.2    With the metal fill in the extraction, the memory
+                              test's compare paths of 1.2 miss setup by
+                              0.942 ns at the slow corner, by an estimate that
+                              takes the floating fill as ground. Release 1.3
+                              repairs them (+0.075 ns), and 1.1 and 1.2 stay
+                              as they were signed off.
 ============================= =================================================

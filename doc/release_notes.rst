@@ -283,3 +283,107 @@ Rebuilding the views
 gating-handoff`` copies release 1.2's GDS, netlist and SPEF into
 ``build/eco/mbist_gating/handoff/`` beside the views that the sign-off
 compares with ``handoff/mbist_gating/``.
+
+Release 1.3
+===========
+
+Release 1.3 adds spare cells and a REVISION register (specification, Spare
+cells and Metal-programmable revision). Eighty-eight clusters of 17 spare
+cells, their inputs on four tie-lows and their outputs open, lie on a grid
+of 198.8 by 181.0 um over the core, and REVISION at 0x000A reads
+0x00001300, with a METAL field from four tie pairs that a metal-only change
+can swap. It is laid out by functional ECO on the routed layout of release
+1.2, which the 1.0 flow and the 1.1 and 1.2 ECOs rebuild unchanged: ports,
+pins, pin order, outline and the place of every 1.2 cell stay as they are,
+and the 1.3 abstract is byte for byte the 1.2 one. Its sign-off
+configuration is ``signoff/rouen_che_spares.toml``.
+
+Release 1.3 is the layout of the design files of commit e68c54a. Run 28
+(runs/28-signoff-1.3.rst) built all four releases from a clone of that
+commit into an empty build folder and signed them off with ``--record`` on
+commit ee1db32, which changes only the spare check and documents. The
+release run with the release bars is still to be made, so 1.3 is not yet
+released. The views below are what ``make signoff`` and ``make spares-handoff`` write
+into ``build/eco/spares/handoff/``. The abstract, the timing views and the
+constraints are committed in ``handoff/spares/`` and compared by every
+sign-off run of the ECO (``[[rebuilt]]``).
+
+=============================== ============ =================================================================
+View                            Committed    SHA-256
+=============================== ============ =================================================================
+``rouen_che.lef``               yes          b7c29e14c15596fbd4193ffef1a795d4ee3bd67eace6f33234e9221338ad3039
+``rouen_che_slow.lib``          yes          b4478207fc2335eab8f37642b93aa2a24c746dcb50f39634cf6092005e86d242
+``rouen_che_fast.lib``          yes          09e3ba05aee4dd16fc320af48b51425aa97698c1aee195e8642316fd513823cf
+``rouen_che_func.sdc``          yes          83425854463fc2478fa056f43d83d18d7dfa6bacce895a41eecef2260d13ddf2
+``rouen_che_shift.sdc``         yes          bac6a2e3eefda3e0ec89f26956ee97121b1423bd0659296f840a45e4e8e55916
+``rouen_che.v``                 no           80775c93500c5405279e0a0fe4bb45565f050cc830a9caecd6254c40c020b95a
+``rouen_che_slow.spef``         no           e52444867c6a990fc553be7820fec73e8ad5cf31e7a63890f41893151ba35cd2
+``rouen_che_fast.spef``         no           a4a0804184f57f3a6fe53fda65c98993be5e2bfd4b9bdf324aa7c64175db0db1
+``rouen_che.gds``               no           191f1c2aeed6d3ee858471236caee2e97631afb15d7ce737788488dc157b3bc5
+=============================== ============ =================================================================
+
+The checksums are those of run 28's files. Its netlist and DEF equal those
+of run 27, which made the layout in the working build folder. Each timing
+view is written in a session of its own, with only its corner loaded. The
+netlist, SPEF and GDS checksums are those of ``build/eco/spares/flow/final/``, which ``make spares-handoff`` copies
+unchanged.
+
+What changed from 1.2
+---------------------
+
+================================ ==============================================
+Item                             Change
+================================ ==============================================
+ports, pins                      none; the abstract is unchanged
+registers                        REVISION at 0x000A, read-only, 0x00001300
+revision unit                    33 cells: 18 of the unit and its access
+                                 decode, 4 tie pairs, 7 OR gates in front of
+                                 the read-data register
+spare cells                      1,496 in 88 clusters (2.84% of 1.2's placed
+                                 cells), fixed, every standard cell within
+                                 229.7 um of a cluster
+repair against the metal fill    310 buffers and inverters on the memory
+                                 test's compare paths, no 1.2 cell resized
+cells                            1,839 added (1,747 as the sign-off
+                                 counts them, without the 92 unconnected
+                                 tie-highs), none moved, removed or resized
+utilization                      59.2% routed (1.2: 58.5%)
+timing                           setup +0.306 ns slow, hold +0.061 ns fast
+                                 at sign-off (1.2: +0.154 ns, +0.061 ns);
+                                 +0.075 ns setup with the metal fill by the
+                                 flow's extraction (1.2: -0.942 ns)
+power, typical corner            memory test 96.97 mW (1.2: 96.69), DRX
+                                 capture 5.63 mW (1.2: 5.62)
+hand-off views                   new timing views in ``handoff/spares/``; the
+                                 LEF and both constraint files are unchanged
+================================ ==============================================
+
+Every 1.2 test passes unchanged on the 1.3 RTL and on its netlists. The 1.3
+testbench adds REVISION after each reset, writes to it ignored and no other
+register changed, against the model's word for the METAL value that the
+make target passes in, and the gate-level bench on a copy of the routed
+netlist with METAL bit 0 on its tie-high (run 27).
+
+What is open
+------------
+
+======================= =======================================================
+Item                    Reason
+======================= =======================================================
+release run             The release run of all four configurations from a
+                        clean clone with the release bars is still to be made.
+latency window          The memory-test units' latency of 1.2 is kept, five
+                        of them over the window (``gating_latency_window``).
+spare flops             Where the rows are nearly full, a cluster's flop lies
+                        up to 277 um from its gates (run 27).
+metal-only trial        The trial swap ran the frozen item and the router's
+                        check in a window, not the whole sign-off (run 27).
+======================= =======================================================
+
+Rebuilding the views
+--------------------
+
+``make signoff`` builds and signs off all four releases. ``make
+spares-handoff`` copies release 1.3's GDS, netlist and SPEF into
+``build/eco/spares/handoff/`` beside the views that the sign-off compares
+with ``handoff/spares/``.
