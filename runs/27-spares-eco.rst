@@ -74,8 +74,10 @@ that first layout the fill broke the memory test's compare paths::
 The path runs through the impulse-response collar's data logic, whose 1.1
 cells lie up to 263 um from their SRAM's pins (run 17). An ``o21ai_1``
 drives 0.152 pF there with a 2.26 ns slew once the fill is in the
-extraction. The 1.2 layout has the same paths, and its fill timing was not
-measured.
+extraction. The 1.2 layout has the same paths. Its fill timing, measured
+here for the first time by the same target on the 1.2 folder, gives
++0.224 ns without and -0.942 ns with the fill on the same path, with two
+slew and two capacitance misses.
 
 The ECO therefore gained a stage after routing (``eco/spares/fill_repair.tcl``,
 the ``route`` stage). It fills the routed layout once, extracts it with that

@@ -47,3 +47,20 @@ rouen_che_mbist_gating,setup_slack_ns,0.153624
 rouen_che_mbist_gating,synth_cells,43188
 rouen_che_mbist_gating,timed_endpoints,52743
 rouen_che_mbist_gating,wire_length_um,3.76797e+06
+rouen_che_spares,bench_mbist_cycles,35862
+rouen_che_spares,bench_mbist_end_ns,294180
+rouen_che_spares,bench_mbist_start_ns,2561
+rouen_che_spares,bench_warmup_cycles,22003
+rouen_che_spares,cell_area_um2,1.04354e+06
+rouen_che_spares,core_area_um2,3.16534e+06
+rouen_che_spares,die_area_um2,3.24457e+06
+rouen_che_spares,excepted_endpoints,9515
+rouen_che_spares,exceptions,14
+rouen_che_spares,hold_slack_ns,0.060562
+rouen_che_spares,max_delays_ns,48.138
+rouen_che_spares,period_ns,8.138
+rouen_che_spares,power_mw,97.5793
+rouen_che_spares,setup_slack_ns,0.30602
+rouen_che_spares,synth_cells,43311
+rouen_che_spares,timed_endpoints,52743
+rouen_che_spares,wire_length_um,3.79603e+06
