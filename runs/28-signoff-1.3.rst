@@ -66,3 +66,10 @@ repaired nets, the clock wires among them.
 
 The 1.3 power by phase, the fill timing and the metal-only trial are in
 run 27, on a layout equal to this one.
+
+After this run the first fill of the 1.3 layout, which only the repair's
+extraction reads, leaves Activ out (``fill_gds.py --no-activ``). Its Activ
+worker was the one that ran out of memory, here and in a CI run beside this
+one. On this run's layout the fill without Activ took 13 minutes, and its
+metal rectangles equal this run's line for line, so the repair and the
+layout stay as they are.

@@ -198,6 +198,7 @@ def main():
     parser.add_argument("--kit", required=True, help="the kit's folder, PDK_ROOT/ihp-sg13g2")
     parser.add_argument("--work", required=True, help="folder for the fill run")
     parser.add_argument("--out", required=True, help="filled GDS to write")
+    parser.add_argument("--no-activ", action="store_true", help="fill the metal layers alone")
     args = parser.parse_args()
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -264,10 +265,11 @@ def main():
     print(f"fill: dropped {shapes['TopMetal2'].count()} TopMetal2 shapes, which belong to the chip")
 
     # Fill the rest of Metal1 to Metal5 densely, and Activ, a layer to each worker
+    # A fill that serves only the extraction of the metal layers leaves Activ out, which takes the most memory.
     die_area = die.area()
     inner_box = die.enlarged(-edge, -edge)
     corners = (inner_box.left, inner_box.bottom, inner_box.right, inner_box.top)
-    names = ["Activ"] + DENSE_LAYERS
+    names = DENSE_LAYERS if args.no_activ else ["Activ"] + DENSE_LAYERS
     jobs = [(args.gds, args.top, name, str(filled), corners, str(work / f"dense_{name}.gds")) for name in names]
     with multiprocessing.get_context("fork").Pool(len(jobs)) as pool:
         for name, path in pool.imap(dense_fill_file, jobs):

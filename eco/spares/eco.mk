@@ -76,7 +76,8 @@ $(SPARES_FLOW)/wires/rouen_che.def: $(SPARES_FLOW)/wires/rouen_che.odb ;
 
 # Fill the routed layout once before the final stages
 # The repair against the fill extracts the routed layout with this fill in
-# it. The final GDS is filled again after the repair.
+# it. The extraction reads the metal fill alone, so Activ is left out here.
+# The final GDS is filled again after the repair.
 $(SPARES_FLOW)/wires/rouen_che_unfilled.gds: $(SPARES_FLOW)/wires/rouen_che.def scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $< --top rouen_che --map $(PLATFORM_DIR)/sg13g2.map \
 		$(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(LAYOUT_GDS)) --out $@
@@ -85,7 +86,7 @@ $(SPARES_FLOW)/wires/rouen_che.gds $(SPARES_FLOW)/wires/fill_rects.txt: SHELL :=
 $(SPARES_FLOW)/wires/rouen_che.gds $(SPARES_FLOW)/wires/fill_rects.txt: .SHELLFLAGS := -o pipefail -c
 $(SPARES_FLOW)/wires/rouen_che.gds: $(SPARES_FLOW)/wires/rouen_che_unfilled.gds scripts/fill_gds.py
 	mkdir -p $(SPARES_FLOW)/wires/fill
-	$(PYTHON_EXE) scripts/fill_gds.py --gds $< --top rouen_che --kit $(PDK_ROOT)/ihp-sg13g2 \
+	$(PYTHON_EXE) scripts/fill_gds.py --gds $< --top rouen_che --kit $(PDK_ROOT)/ihp-sg13g2 --no-activ \
 		--work $(SPARES_FLOW)/wires/fill --out $@ 2>&1 | tee $(SPARES_FLOW)/wires/fill/fill.log
 
 $(SPARES_FLOW)/wires/fill_rects.txt: $(SPARES_FLOW)/wires/rouen_che.gds scripts/fill_rects.py
