@@ -298,13 +298,15 @@ pins, pin order, outline and the place of every 1.2 cell stay as they are,
 and the 1.3 abstract is byte for byte the 1.2 one. Its sign-off
 configuration is ``signoff/rouen_che_spares.toml``.
 
-Release 1.3 is the layout of the design files of commit e68c54a. Run 28
-(runs/28-signoff-1.3.rst) built all four releases from a clone of that
-commit into an empty build folder and signed them off with ``--record`` on
-commit ee1db32, which changes only the spare check and documents. The
-release run with the release bars is still to be made, so 1.3 is not yet
-released. The views below are what ``make signoff`` and ``make spares-handoff`` write
-into ``build/eco/spares/handoff/``. The abstract, the timing views and the
+Release 1.3 is the layout of commit b608289. Run 28
+(runs/28-signoff-1.3.rst) built all four releases from a clone of commit
+e68c54a into an empty build folder and signed them off with ``--record`` on
+commit ee1db32, which changes only the spare check and documents. Run 29
+(runs/29-release-1.3.rst), on commit b608289 from a clean clone into an
+empty build folder, gave SIGNOFF PASS for ``rouen_che``,
+``rouen_che_mbist``, ``rouen_che_mbist_gating`` and ``rouen_che_spares``
+with the release bars. The views below are what ``make signoff`` and ``make
+spares-handoff`` write into ``build/eco/spares/handoff/``. The abstract, the timing views and the
 constraints are committed in ``handoff/spares/`` and compared by every
 sign-off run of the ECO (``[[rebuilt]]``).
 
@@ -319,13 +321,17 @@ View                            Committed    SHA-256
 ``rouen_che.v``                 no           80775c93500c5405279e0a0fe4bb45565f050cc830a9caecd6254c40c020b95a
 ``rouen_che_slow.spef``         no           e52444867c6a990fc553be7820fec73e8ad5cf31e7a63890f41893151ba35cd2
 ``rouen_che_fast.spef``         no           a4a0804184f57f3a6fe53fda65c98993be5e2bfd4b9bdf324aa7c64175db0db1
-``rouen_che.gds``               no           191f1c2aeed6d3ee858471236caee2e97631afb15d7ce737788488dc157b3bc5
+``rouen_che.gds``               no           1f1adb3a1128f161aa8f9d63c582d7f0f5614df3232a9e995c7ed378d7ceb401
 =============================== ============ =================================================================
 
-The checksums are those of run 28's files. Its netlist and DEF equal those
-of run 27, which made the layout in the working build folder. Each timing
-view is written in a session of its own, with only its corner loaded. The
-netlist, SPEF and GDS checksums are those of ``build/eco/spares/flow/final/``, which ``make spares-handoff`` copies
+The checksums are those of run 29's files. As for the earlier releases, a
+rebuild stamps a new time into the GDS header: run 29's GDS and run 28's
+are equal cell by cell and shape by shape (232 cells), and their DEF,
+netlist and SPEF files are equal byte for byte, for all four releases. Run
+28's netlist and DEF equal those of run 27, which made the layout in the
+working build folder. Each timing view is written in a session of its own,
+with only its corner loaded. The netlist, SPEF and GDS checksums are those
+of ``build/eco/spares/flow/final/``, which ``make spares-handoff`` copies
 unchanged.
 
 What changed from 1.2
@@ -370,8 +376,6 @@ What is open
 ======================= =======================================================
 Item                    Reason
 ======================= =======================================================
-release run             The release run of all four configurations from a
-                        clean clone with the release bars is still to be made.
 latency window          The memory-test units' latency of 1.2 is kept, five
                         of them over the window (``gating_latency_window``).
 spare flops             Where the rows are nearly full, a cluster's flop lies

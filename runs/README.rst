@@ -33,6 +33,7 @@ Run Commit   Stage reached             WNS     TNS     Hold   Overflow DRC  Core
 26  46f3a8b  release, SIGNOFF PASS     +0.154  0.000   +0.061 0        0    2186 x 1448
 27  e68c54a  1.3 ECO, sign-off items   +0.306  0.000   +0.061 0        0    2186 x 1448
 28  ee1db32  four releases, PASS       +0.306  0.000   +0.061 0        0    2186 x 1448
+29  b608289  release, SIGNOFF PASS     +0.306  0.000   +0.061 0        0    2186 x 1448
 === ======== ========================= ======= ======= ====== ======== ==== ================
 
 Run 07's DRC count is the two global density rules that ``signoff/pending``
@@ -63,7 +64,8 @@ run 25's layouts byte for byte but for the GDS header. Run 27 is the first
 layout of release 1.3, by ECO on the 1.2 layout, with its repair against the
 metal fill; its slacks are the sign-off's on the final layout of that run.
 Run 28 is the record run of all four releases, whose rows give release
-1.3's figures. The release run of 1.3 is still to be made.
+1.3's figures. Run 29 is the release run of all four, which rebuilt run
+28's layouts byte for byte but for the GDS header.
 
 Hold before the clock tree is not meaningful; it is listed for completeness.
 Overflow and DRC need global and detailed routing, which runs 01 and 02 did
