@@ -305,8 +305,11 @@ commit ee1db32, which changes only the spare check and documents. Run 29
 (runs/29-release-1.3.rst), on commit b608289 from a clean clone into an
 empty build folder, gave SIGNOFF PASS for ``rouen_che``,
 ``rouen_che_mbist``, ``rouen_che_mbist_gating`` and ``rouen_che_spares``
-with the release bars. The views below are what ``make signoff`` and ``make
-spares-handoff`` write into ``build/eco/spares/handoff/``. The abstract, the timing views and the
+with the release bars. Run 30 (runs/30-record-1.3-final.rst) repeated the
+record run on commit 277a4cd, whose design and layout files are those of
+b608289, with the same layouts and figures. The views below are what
+``make signoff`` and ``make spares-handoff`` write into
+``build/eco/spares/handoff/``. The abstract, the timing views and the
 constraints are committed in ``handoff/spares/`` and compared by every
 sign-off run of the ECO (``[[rebuilt]]``).
 

@@ -34,6 +34,7 @@ Run Commit   Stage reached             WNS     TNS     Hold   Overflow DRC  Core
 27  e68c54a  1.3 ECO, sign-off items   +0.306  0.000   +0.061 0        0    2186 x 1448
 28  ee1db32  four releases, PASS       +0.306  0.000   +0.061 0        0    2186 x 1448
 29  b608289  release, SIGNOFF PASS     +0.306  0.000   +0.061 0        0    2186 x 1448
+30  277a4cd  four releases, PASS       +0.306  0.000   +0.061 0        0    2186 x 1448
 === ======== ========================= ======= ======= ====== ======== ==== ================
 
 Run 07's DRC count is the two global density rules that ``signoff/pending``
@@ -65,7 +66,8 @@ layout of release 1.3, by ECO on the 1.2 layout, with its repair against the
 metal fill; its slacks are the sign-off's on the final layout of that run.
 Run 28 is the record run of all four releases, whose rows give release
 1.3's figures. Run 29 is the release run of all four, which rebuilt run
-28's layouts byte for byte but for the GDS header.
+28's layouts byte for byte but for the GDS header, and run 30 the record
+run again on the final commit, with the same layouts and figures.
 
 Hold before the clock tree is not meaningful; it is listed for completeness.
 Overflow and DRC need global and detailed routing, which runs 01 and 02 did
