@@ -13,10 +13,12 @@ start = "build/eco/spares/flow/final/rouen_che.def"
 synth = "build/eco/spares/synth/rouen_che.v"
 def = "$trial/rouen_che.def"
 
-# Only the net's connections and its metal and via shapes may change.
+# Only the net's connections and its metal and via shapes may change. The
+# placement is kept as well, and make prints the cell figures, to learn how
+# the sign-off counts the two tie cells whose connections the move swaps.
 [frozen]
 start = "$start"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
 
 [[mode]]
 name = "func"

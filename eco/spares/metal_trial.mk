@@ -37,6 +37,11 @@ define spares_trial_check
 	signoff run $(SPARES_TRIAL_CONFIG) --only frozen -j 2 -D trial=$(SPARES_TRIAL_DIR) -D start=$(SPARES_TRIAL_START) \
 		--out $(SPARES_TRIAL_DIR)/signoff 2>&1 | tee $(SPARES_TRIAL_DIR)/signoff.log
 	grep -q '^PASS  *frozen' $(SPARES_TRIAL_DIR)/signoff.log
+	python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+		names = ("cells_added", "cells_removed", "cells_moved", "cells_resized", "nets_rerouted"); \
+		missing = [name for name in names if name not in figures]; assert not missing, f"no figure {missing}"; \
+		print("metal trial figures: " + ", ".join(f"{name} {figures[name]}" for name in names))' \
+		$(SPARES_TRIAL_DIR)/signoff/report.json | tee $(SPARES_TRIAL_DIR)/figures.txt
 endef
 
 # Move the net in a copy of the routed DEF
