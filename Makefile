@@ -39,6 +39,7 @@ include eco/spares/checks.mk
 include eco/spares/power.mk
 include eco/spares/fill_timing.mk
 include eco/spares/metal_trial.mk
+include eco/tc_new/eco.mk
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

@@ -159,8 +159,8 @@ signoff-base: $(LAYOUT_DIR)/final/rouen_che.gds $(LAYOUT_DIR)/final/timing_summa
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# Sign off release 1.0 and the ECOs on it: memory test, its clock gating, spare cells and REVISION
-signoff: signoff-base signoff-mbist signoff-mbist-gating signoff-spares
+# Sign off release 1.0 and the ECOs on it: memory test, its clock gating, spare cells and REVISION, TC_NEW
+signoff: signoff-base signoff-mbist signoff-mbist-gating signoff-spares signoff-tc-new
 
 .PHONY: final handoff doc-pictures signoff-base
 handoff: $(handoff_views)
