@@ -451,3 +451,85 @@ Three smaller points were fixed in the plan without a row of their own:
 - A negative slack that the fill brings may be repaired by resizing or
   buffering the 1.2 cells on the path, and none of them is moved or
   removed.
+
+Release 1.3.1
+-------------
+
+The plan for release 1.3.1 adds TC_NEW, bit 6 of STATUS, and sets METAL to
+1 by a metal-only ECO on the routed 1.3 layout. It was reviewed against the
+requirements, the register and crossing RTL, the 1.3 spare and scan
+scripts, the locked testbench and the sign-off's frozen check. No check of
+the locked testbench or of the 1.1 to 1.3 patches reads STATUS bit 6 after
+a tracking run without a mask, so the bit was kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - TN-1
+     - The sequencer changes ``tc_value`` and raises ``tc_valid`` at the
+       same edge. A TC read taken at the next edge already returns the new
+       value, and a rule that left the flag set when a read and a new value
+       met at one edge reported that correction again as new.
+     - serious
+     - The read wins. The next state is (TC_NEW or ``tc_valid``) and not a
+       TC read, so a read at the edge that samples ``tc_valid`` returns the
+       old value and the flag is set at the next edge.
+     - the 1.3.1 bench's TC reads at every edge around ``tc_valid``, with
+       the rule checked after each read
+   * - TN-2
+     - The scan-chain walk and the floorplan check refused every spare flop
+       with a loaded output, even on a chain, so both would fail on 1.3.1
+       and stop the sign-off.
+     - serious
+     - The scan walk, the floorplan check and the spare check read the
+       ECO's table of used spares. A listed spare flop must be on a chain
+       like any functional flop, and an unlisted loaded spare still fails.
+     - the three checks on the 1.3.1 layout, each seen to fail on a listed
+       spare flop left off its chain and on a used spare that the table
+       does not list
+   * - TN-3
+     - Two tracking runs between reads set the flag once, and the read of
+       the second value clears it. A claim that the flag shows a missed
+       correction could not hold or be tested.
+     - medium
+     - The claim was dropped. TC_NEW says that a correction has come since
+       the core last took a TC read, not how many.
+     - the 1.3.1 bench, with two tracking runs between reads
+   * - TN-4
+     - The sign-off counts cells by their connections and leaves out tie
+       cells with no load. Moving METAL bit 0 to its tie-high connects one
+       tie and leaves the other without a load, which can break a
+       ``cells_added`` goal of 0 and the frozen placement item.
+     - medium
+     - The 1.3 metal trial was run again with the placement kept and the
+       cell goals set, and the tie cells that the sign-off counts stand
+       under ``except`` in the 1.3.1 configuration with that reason.
+     - the repeated trial's frozen item and goals, and the frozen item of
+       ``rouen_che_tc_new``
+   * - TN-5
+     - The 1.3 chains hold 1,156 to 1,158 flops. A spare flop spliced into
+       a chain of 1,158 gives a spread of three, which the floorplan
+       check, with its allowance of four, would not see.
+     - medium
+     - The flop joins a chain of 1,156 or 1,157, between two neighbours on
+       the clock leaf that it joins.
+     - the chain lengths of the scan walk in the 1.3.1 record
+
+Three smaller points were fixed in the plan without a row of their own:
+
+- The spare flop is clocked by the free-running leaf of the read register
+  (or of the FLAGS flops), because most of ``u_regs`` sits behind the
+  table load gates.
+- The flag is ORed into the read selection in front of the read
+  register's load, so the held read data changes only at the core's
+  access.
+- The DEF holds no fill, so a check of the project's own compares the 1.3
+  and 1.3.1 GDS layer by layer above Metal3 and on the base layers. A fall
+  back to Metal4 would be a listed miss of the mask budget, not a new
+  budget.
