@@ -241,3 +241,39 @@ signoff-tc-new: $(TC_NEW_FLOW)/final/rouen_che.gds $(TC_NEW_FLOW)/final/timing_s
 
 .PHONY: signoff-tc-new
 include tools/tc_new_equivalence.mk
+
+# Refuse a missing spare and a changed net that its wires leave open
+# The connection stage runs with a cluster that does not exist and must stop
+# on the missing name. The splice runs on a copy of the routed scratch layout
+# in which the STATUS decode's net keeps only the first half of its wires,
+# and must find the net's pins apart.
+TC_NEW_BAD_DIR := $(TC_NEW_DIR)/bad_wiring
+
+test-tc-new-wiring: SHELL := /bin/bash
+test-tc-new-wiring: .SHELLFLAGS := -o pipefail -c
+test-tc-new-wiring: $(TC_NEW_WIRES)/rouen_che.def eco/tc_new/connect.tcl eco/tc_new/splice.py
+	@rm -rf $(TC_NEW_BAD_DIR)
+	@mkdir -p $(TC_NEW_BAD_DIR)/flow
+	@echo "connection stage with cluster 999, which must stop on the missing spare"
+	@if FLOW_BUILD=$(abspath $(TC_NEW_BAD_DIR)/flow) ECO_START=$(abspath $(TC_NEW_START)) \
+			CHAIN_BEFORE='$(TC_NEW_CHAIN_BEFORE)' CHAIN_AFTER='$(TC_NEW_CHAIN_AFTER)' \
+			FLOP_CLUSTER=$(TC_NEW_FLOP_CLUSTER) DECODE_CLUSTER=999 READ_CLUSTER=$(TC_NEW_READ_CLUSTER) \
+			$(pnr_command) eco/tc_new/connect.tcl > $(TC_NEW_BAD_DIR)/connect.log 2>&1; then \
+		echo "the connection stage passed a missing spare"; exit 1; fi
+	@grep 'no instance spare_999_nor2_0' $(TC_NEW_BAD_DIR)/connect.log
+	@echo "splice of a net that keeps half of its new wires, which must fail"
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		match = re.search(r"\n    - eco\.tc_new\.status_n .*?;\n", text, re.S); assert match, "no net eco.tc_new.status_n"; \
+		lines = match.group(0).strip("\n").split("\n"); wires = [n for n, l in enumerate(lines) if re.match(r"\s*(\+ ROUTED|NEW) ", l)]; \
+		assert len(wires) > 3, "too few wires"; kept = lines[:wires[len(wires) // 2]]; kept[-1] += " ;"; \
+		open(sys.argv[2], "w").write(text.replace(match.group(0), "\n" + "\n".join(kept) + "\n")); \
+		print(f"kept {len(wires) // 2} of {len(wires)} wire elements of eco.tc_new.status_n")' \
+		$(TC_NEW_WIRES)/scratch_routed.def $(TC_NEW_BAD_DIR)/scratch_routed.def
+	@if python3 eco/tc_new/splice.py --def $(TC_NEW_WIRES)/trimmed.def --routed $(TC_NEW_BAD_DIR)/scratch_routed.def \
+			--list $(TC_NEW_WIRES)/route_list.txt $(addprefix --lef ,$(LAYOUT_LEFS)) --out $(TC_NEW_BAD_DIR)/spliced.def \
+			--report $(TC_NEW_BAD_DIR)/wires.tsv --window $(TC_NEW_BAD_DIR)/window.txt > $(TC_NEW_BAD_DIR)/splice.log 2>&1; \
+		then echo "the splice passed an open net"; exit 1; fi
+	@grep '^FAIL splice: .*eco.tc_new.status_n' $(TC_NEW_BAD_DIR)/splice.log
+	@echo "the wiring stages refused the missing spare and the open net"
+
+.PHONY: test-tc-new-wiring
