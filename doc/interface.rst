@@ -192,6 +192,29 @@ at the end of each tracking run, and then holds. It is a two's-complement
 number of eighths of a chip (see the specification's timing-tracker rule).
 Both are zero after reset.
 
+From release 1.3.1, STATUS.TC_NEW (bit 6) tells software that polls TC
+whether a new correction has come. TC_NEW is 1 exactly when ``tc_valid``
+has been sampled high at a core edge since the core last took a read of TC.
+It says that a correction has come, not how many: two tracking runs between
+reads look like one. At each core edge:
+
+=============================================== ==================
+Event at the edge                               TC_NEW after it
+=============================================== ==================
+``rst_core_n`` asserted                         0
+``tc_valid`` sampled high, no TC read taken     1
+a TC read taken, with or without ``tc_valid``   0
+neither                                         unchanged
+``rst_reg_n`` alone                             unchanged
+=============================================== ==================
+
+The read wins at a shared edge. The sequencer changes ``tc_value`` and
+raises ``tc_valid`` at the same edge, so a read that the core takes at the
+edge that samples ``tc_valid`` already returns the new value. A read taken
+one edge earlier returns the old value, and the flag is set at the next
+edge. A write to STATUS is ignored, and a write to TC is not a read and
+leaves the flag as it is.
+
 Register port
 -------------
 
@@ -206,8 +229,11 @@ All register-port signals are sampled at ``clk_reg`` edges.
    ``reg_req`` high while it is idle and the core is out of reset (the
    accepting edge A). The core carries out the access within the next
    ``clk_reg`` cycle.
-#. ``reg_ack`` rises two to four edges after A, and only while ``reg_req``
-   is still sampled high. For a read, ``reg_rdata`` is valid while ``reg_ack``
+#. ``reg_ack`` rises at the third edge after A, and only while ``reg_req``
+   is still sampled high. The crossing's synchronizers give three or four
+   edges, and simulation shows three at every phase of the two clocks at
+   their nominal periods. A synchronizer that resolves late in silicon can
+   delay it to the fourth, so wait for ``reg_ack`` rather than count edges. For a read, ``reg_rdata`` is valid while ``reg_ack``
    is high. At other times ``reg_rdata`` is undefined.
 #. You lower ``reg_req``. ``reg_ack`` falls at the first edge that samples
    ``reg_req`` low. Do not raise ``reg_req`` again before you have sampled
@@ -235,7 +261,12 @@ side                               reset-state value. ``reg_ack`` follows as usu
 ``rst_core_n`` after that          carried out before the reset, which then clears a written
                                    register. ``reg_ack`` is given as usual.
 both together                      as for ``rst_reg_n`` alone; the core's registers are cleared
+``rst_reg_n`` during a TC read,    release 1.3.1: the core took the read, so TC_NEW is cleared,
+after the core's access            but the value does not reach you
 ================================== ==================================================================
+
+Because TC_NEW is cleared by the core's access and not by the register
+side's receipt, read TC once after each register-port reset.
 
 "Seen by the register side" is the edge at which the register side samples
 the core's acknowledge through its synchronizer, one or two edges before
@@ -255,7 +286,8 @@ Address         Name         Access Fields
 0x0000          ID           RO     0x52434845
 0x0001          CTRL         RW     0: DRX, write 1 to request DRX entry; reads 1 until the request is taken
 0x0002          STATUS       RO     2:0 state (0 IDLE, 1 DRX, 2 WAKE, 3 WARM, 4 LIVE); 4 set complete;
-                                    5 matrix ready; 11:8 slot index; 15:12 full buffers; 21:16 ``LANES``
+                                    5 matrix ready; 6 TC_NEW (release 1.3.1); 11:8 slot index;
+                                    15:12 full buffers; 21:16 ``LANES``
 0x0003          FLAGS        W1C    0 WINDOW_DROPPED; 1 SET_OVERRUN; 2 SET_LATE; 3 MBIST_REFUSED (release 1.1)
 0x0004          WINDOW       RW     9:0 OFFSET
 0x0005          SHIFTS       RW     3:0 CR (combined responses); 12:8 BLOCK (correlation blocks)
@@ -347,8 +379,8 @@ Bits          Field  Value
 ============= ====== ==========================================================
 15:12         MAJOR  major release, 1
 11:8          MINOR  minor release, 3
-3:0           METAL  metal revision, 0 in release 1.3 and n in release 1.3.n
-                     (1 to 15)
+3:0           METAL  metal revision, 0 in release 1.3, 1 in release 1.3.1 and
+                     n in release 1.3.n (1 to 15)
 31:16 and 7:4 --     0
 ============= ====== ==========================================================
 
@@ -361,10 +393,12 @@ Release                          REVISION reads
 ================================ ===============================================
 1.0, 1.1 and 1.2                 0x00000000, because 0x000A is unmapped
 1.3                              0x00001300
+1.3.1                            0x00001301
 1.3.n, a metal-only revision     0x0000130n, with n a hexadecimal digit from 1
                                  to F
 ================================ ===============================================
 
 A value of zero therefore tells you that the block is one of releases 1.0
 to 1.2, but not which one. Release 1.3 changes nothing else at the ports or
-registers.
+registers. Release 1.3.1 adds STATUS.TC_NEW (Timing correction) and changes
+nothing at the pins.

@@ -848,10 +848,16 @@ together with its data pin, so that it joins a scan chain and leaves reset.
 Its reset is moved even where the fix needs no reset, because the tie-low
 would otherwise hold the flop in reset.
 
-The spare flops are the one exception to full scan. The scan-chain walk and
-the floorplan check count each ``spare_*`` flop whose output drives nothing
-as a spare, separately from the flops on the chains. Both still fail on any
-other flop that is off a chain, and on a spare flop whose output is loaded.
+The unused spare flops are the one exception to full scan. A metal-only
+ECO writes a table of the spares that it uses (release 1.3.1, TC_NEW by
+metal-only ECO), and the scan-chain walk, the floorplan check and the spare
+check read it. A spare flop in the table is a functional flop and must be
+on a chain like any other. Each ``spare_*`` flop that is not in the table
+and whose output drives nothing is counted as a spare, apart from the
+chains. The checks fail on any other flop that is off a chain, on a listed
+spare flop that is off its chain, and on a spare whose output is loaded but
+which the table does not list. Release 1.3 has no table, so every spare
+flop there is counted apart.
 
 Budgets
 ~~~~~~~
@@ -910,6 +916,79 @@ The testbench does not hold the expected METAL itself. It takes it from the
 release's make target (``SPARES_METAL``, 0 for release 1.3), so that the
 same bench checks the netlist of a later metal revision once the target
 gives that revision's value.
+
+TC_NEW by metal-only ECO
+------------------------
+
+Release 1.3.1 adds STATUS.TC_NEW (interface document, Timing correction)
+and sets METAL to 1. It changes metal and via shapes on Metal1 to Metal3
+alone, on the routed 1.3 layout: no cell is added, removed, moved or
+resized, and the ports, pins, outline, base layers and every wire on Via3
+and above are those of release 1.3. The ECO uses twelve spare cells of the
+clusters nearest the register file, eight of cluster 44 and four of cluster
+66, builds the flag and its decodes from them, and moves METAL bit 0 to its
+tie-high.
+
+The flag register is ``spare_44_flop``. It takes the free-running core
+clock leaf of the read register (``clknet_leaf_53_clk_core``, eight sinks
+with the flop), the synchronized core reset from the reset tree's nearest
+net with room for a load, and the scan enable from the scan-enable tree's
+nearest net with room. It is spliced into scan chain 5 between
+``u_reg_cdc.core_rdata[23]`` and ``u_reg_cdc.core_rdata[19]``, two neighbours
+on the same leaf, so chain 5 grows from 1,157 to 1,158 flops and the chains
+stay within 1,156 to 1,158.
+
+==================== ======== ========================================================
+Spare cell           Cell     Function
+==================== ======== ========================================================
+``spare_44_flop``    sdfrbp_1 TC_NEW
+``spare_44_nor2_0``  nor2_1   TC_NEW or ``tc_valid``, inverted
+``spare_44_nand2_0`` nand2_1  TC or REVISION read decode with ``acc_en``, inverted
+``spare_44_nor2_1``  nor2_1   TC read: the above with address bit 1 low
+``spare_44_a21oi``   a21oi_1  next state, (TC_NEW or ``tc_valid``) and not a TC read
+``spare_66_nor2_0``  nor2_1   address bits 3 and 2 low
+``spare_66_nand2_0`` nand2_1  address bits 15 to 4 low and bit 1 high, inverted
+``spare_66_nor2_1``  nor2_1   the above with bit 0 low
+``spare_66_nand2_1`` nand2_1  STATUS address, inverted
+``spare_44_nand2_1`` nand2_1  ``acc_en`` and TC_NEW, inverted
+``spare_44_inv_0``   inv_1    read data bit 6 of release 1.3, inverted
+``spare_44_o21ai``   o21ai_1  read data bit 6: the 1.3 bit, or TC_NEW at a STATUS
+                              access
+==================== ======== ========================================================
+
+The decodes reuse three nets that the 1.1 and 1.3 units already make, and
+the connection script proves the function of each over all its inputs
+before it uses it: the decode of address bits 15 to 4 low in ``u_mbist``,
+the decode of a read of 0x0008 or 0x000A without bit 1 in ``u_revision``,
+and ``acc_en``. It also reads the four lowest address bits from the
+crossing's address register and ``tc_valid`` from the sequencer's register.
+The flag is ORed into bit 6 of the read data in front of the read
+register ``u_reg_cdc.core_rdata[6]``, whose data pin is cut from the 1.3
+net and moved to the OR, so the held read data changes only at the core's
+access.
+
+Besides the tie connections of the used spares' inputs, three connections
+are cut: the read register's bit 6 data pin, the scan data pin of
+``u_reg_cdc.core_rdata[19]``, and ``u_low`` of METAL bit 0, whose net moves
+to ``u_high``. One tie-low of cluster 44, ``spare_44_tielo_1``, is left
+without a load. Every unused spare keeps its ties. The connection stage
+writes these as a table of used spares, cuts and connections, which the
+scan walk, the floorplan check and the spare check read.
+
+The wiring stage routes only the changed nets, on Metal1 to Metal3. It
+writes a scratch layout in which every other net is special, with its
+wires as special shapes, so that the router holds them. New nets and nets
+on Metal1 to Metal3 alone that lose a pin are routed whole. A net that
+keeps wires on higher layers keeps every wire, loses only the Via1 and
+Metal1 landing of a cut pin, and gains its new pins through a branch that
+the router draws to the nearest of its own wires on Metal2 or Metal3. The
+new wires are then spliced into the 1.3 layout, each changed net is checked
+to join all its pins, and the router's own design rule check runs on the
+1.3 and the new layout in the box around the new wires, where the new one
+may add no marker. The 1.0 flow's final stages then check, extract and
+stream the layout and fill the GDS as for 1.3, and a layer comparison of
+the two GDS files (``make tc-new-layers-check``) fails on any change above
+Metal3 or on a base layer, fill included. No timing repair runs.
 
 Floorplan
 ---------
