@@ -26,6 +26,7 @@ MACRO_GAP_UM = 20.0
 BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1|inv_\d+)$")
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "L_HI", "L_LO", "GCLK"}
 SPARE = re.compile(r"spare_\d+_")
+SPARE_CLUSTER = re.compile(r"spare_(\d+)_\w+$")
 FLOP_OUTPUTS = ("Q", "Q_N")
 GROUPS = ["utilization", "keepouts", "pins", "macros", "chains", "layers"]
 
@@ -50,6 +51,35 @@ def read_settings():
     settings = json.loads(result.stdout)
     return {name: value[0] if len(value) == 1 else value
             for name, value in settings.items()}
+
+
+def read_used_spares(path):
+    """Spares that a metal-only ECO uses, from the table of its connection stage."""
+    spares = {}
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            line = line.rstrip("\n")
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = [field.strip() for field in line.split("\t")]
+            if fields[0] == "spare" and len(fields) == 5 and all(fields[1:4]):
+                instance, master, cluster, use = fields[1:]
+                instance = re.sub(r"\\(.)", r"\1", instance)
+                match = SPARE_CLUSTER.match(instance)
+                if not match or match.group(1) != cluster:
+                    raise ValueError(f"{path}:{number}: {instance} is no spare of cluster {cluster}")
+                if instance in spares:
+                    raise ValueError(f"{path}:{number}: {instance} listed again")
+                spares[instance] = (master, cluster, use)
+            elif fields[0] in ("cut", "connect") and len(fields) == 5 and all(fields[1:4]):
+                continue
+            elif fields[0] == "unloaded" and 2 <= len(fields) <= 5 and fields[1]:
+                continue
+            else:
+                raise ValueError(f"{path}:{number}: cannot read '{line[:60]}'")
+    if not spares:
+        raise ValueError(f"{path}: lists no spare")
+    return spares
 
 
 def read_lef_sizes(files):
@@ -324,7 +354,7 @@ def check_macros(report, layout, settings, sizes):
     report.check("macros", "no overlaps", not overlaps, f"{len(overlaps)} pairs")
 
 
-def check_chains(report, layout, settings, sizes):
+def check_chains(report, layout, settings, sizes, used=None):
     twins = set(settings["scan_twins"][1::2])
     flops = {name for name, component in layout.components.items() if component["master"] in twins}
     loads = {}
@@ -390,17 +420,28 @@ def check_chains(report, layout, settings, sizes):
                  any("broken" in fault for fault in faults), f"{len(lengths)} chains of {CHAINS}")
 
     # Set apart the spare flops
-    # A spare flop is on no chain by design, but only while nothing loads its outputs.
+    # A spare flop is on no chain by design, but only while nothing loads its outputs. A spare that the table of
+    # used spares lists is a functional flop.
+    listed = set(used or ())
+    if used is not None:
+        wrong = sorted(f"{name} is {layout.components[name]['master']}" if name in layout.components
+                       else f"{name} missing" for name, (master, cluster, use) in used.items()
+                       if name not in layout.components or layout.components[name]["master"] != master)
+        report.check("chains", "used spares in the layout", not wrong,
+                     f"{len(used) - len(wrong)} of {len(used)} listed spares with their masters, "
+                     f"{len(listed & flops)} of them flops" + (f"; {', '.join(wrong[:3])}" if wrong else ""))
     loaded_spares = {}
-    for name in sorted(name for name in flops if SPARE.match(name)):
+    for name in sorted(name for name in flops if SPARE.match(name) and name not in listed):
         reached = [f"{inst} {pin}" for output in FLOP_OUTPUTS
                    for inst, pin in layout.nets.get(net_of.get((name, output)), []) if inst != name]
         if reached:
             loaded_spares[name] = reached
-    spares = {name for name in flops if SPARE.match(name)} - set(loaded_spares)
+    spares = {name for name in flops if SPARE.match(name)} - set(loaded_spares) - listed
     expected = flops - spares
     off_chains = sorted(expected - seen)
     detail = f"{len(seen & expected)} of {len(expected)} flops, {len(spares)} spare flops with unloaded outputs apart"
+    if used is not None:
+        detail += f", {len(listed & flops)} used spare flops counted as functional"
     if off_chains:
         detail += f"; on no chain: {', '.join(off_chains[:3])}" + (" and more" if len(off_chains) > 3 else "")
     for name, reached in list(loaded_spares.items())[:3]:
@@ -438,6 +479,7 @@ def main():
     parser.add_argument("placed", help="DEF of the placed design")
     parser.add_argument("--floorplan", help="DEF of the floorplan, for utilization")
     parser.add_argument("--only", default=",".join(GROUPS), help="groups to run: " + ", ".join(GROUPS))
+    parser.add_argument("--used-spares", help="table of the spares that a metal-only ECO uses, for the chains")
     args = parser.parse_args()
     groups = args.only.split(",")
     unknown = [group for group in groups if group not in GROUPS]
@@ -451,10 +493,27 @@ def main():
     settings = read_settings()
     sizes = read_lef_sizes(settings["lef_files"])
     report = Report()
+
+    # Read the table of used spares
+    used = None
+    if args.used_spares:
+        print(f"reading {args.used_spares}", flush=True)
+        try:
+            used = read_used_spares(args.used_spares)
+        except (OSError, ValueError) as error:
+            report.check("chains", "table of used spares", False, str(error))
+            print(f"{report.passed} passed, {report.failed} failed")
+            return 1
+        clusters = sorted({cluster for master, cluster, use in used.values()})
+        report.check("chains", "table of used spares", True,
+                     f"{len(used)} spares of clusters {', '.join(clusters)}")
     placed = Layout(args.placed)
     for group in groups:
         layout = Layout(args.floorplan) if group == "utilization" else placed
-        globals()[f"check_{group}"](report, layout, settings, sizes)
+        if group == "chains" and used is not None:
+            check_chains(report, layout, settings, sizes, used)
+        else:
+            globals()[f"check_{group}"](report, layout, settings, sizes)
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 

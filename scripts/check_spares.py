@@ -10,7 +10,7 @@ import traceback
 from collections import Counter, defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import core_box, read_settings  # noqa: E402
+from check_floorplan import core_box, read_settings, read_used_spares  # noqa: E402
 
 # Cells of a cluster
 CLUSTER = {
@@ -39,6 +39,10 @@ REACH_UM = 250.0
 SPARE_SHARE_PCT = (2.0, 3.0)
 REVISION_CELLS = 60
 UTILIZATION_RISE_PCT = 1.0
+
+# Budgets of release 1.3.1
+USED_SPARES = 20
+USED_CLUSTERS = 4
 
 # Revision unit
 METAL_BITS = 4
@@ -372,9 +376,10 @@ def check_clusters(report, layout, lef, settings):
     return clusters
 
 
-def check_ties(report, layout, lef, clusters):
+def check_ties(report, layout, lef, clusters, listed=frozenset()):
     inputs = 0
     untied = []
+    apart = 0
     tie_loads = {}
     for cluster, cells in sorted(clusters.items(), key=lambda item: int(item[0])):
         own_ties = {name for name, master in cells.items() if master == TIE_LOW}
@@ -382,6 +387,9 @@ def check_ties(report, layout, lef, clusters):
             tie_loads[name] = len(layout.others(name, "L_LO"))
         for name, master in sorted(cells.items()):
             if TIE_CELL.match(master) or master not in lef.directions:
+                continue
+            if name in listed:
+                apart += len(lef.inputs(master))
                 continue
             for pin in lef.inputs(master):
                 inputs += 1
@@ -395,7 +403,9 @@ def check_ties(report, layout, lef, clusters):
                     source = listing(f"{inst} {driver}" for inst, driver in drivers) or "nothing"
                     untied.append(f"{name} {pin} on {net}, driven by {source}")
     report.check("ties", "spare inputs on their own cluster's tie-lows", inputs > 0 and not untied,
-                 f"{inputs - len(untied)} of {inputs} inputs" + (f"; {listing(untied, 3)}" if untied else ""))
+                 f"{inputs - len(untied)} of {inputs} inputs" +
+                 (f", {apart} inputs of used spares apart" if listed else "") +
+                 (f"; {listing(untied, 3)}" if untied else ""))
     heavy = sorted(name for name, count in tie_loads.items() if count > TIE_LOADS)
     spread = Counter(tie_loads.values())
     report.check("ties", f"at most {TIE_LOADS} loads a tie-low", bool(tie_loads) and not heavy,
@@ -404,12 +414,12 @@ def check_ties(report, layout, lef, clusters):
                  (f"; over: {listing(heavy, 3)}" if heavy else ""))
 
 
-def check_outputs(report, layout, lef, clusters):
+def check_outputs(report, layout, lef, clusters, listed=frozenset()):
     outputs = 0
     loaded = []
     for cells in clusters.values():
         for name, master in sorted(cells.items()):
-            if master == TIE_LOW or master not in lef.directions:
+            if master == TIE_LOW or master not in lef.directions or name in listed:
                 continue
             for pin in lef.outputs(master):
                 outputs += 1
@@ -417,11 +427,13 @@ def check_outputs(report, layout, lef, clusters):
                 if reached:
                     loaded.append(f"{name} {pin} drives {listing(f'{inst} {load}' for inst, load in reached)}")
     report.check("outputs", "spare outputs unloaded", outputs > 0 and not loaded,
-                 f"{outputs - len(loaded)} of {outputs} outputs" + (f"; {listing(loaded, 3)}" if loaded else ""))
+                 f"{outputs - len(loaded)} of {outputs} outputs" +
+                 (f", {len(listed)} used spares apart" if listed else "") +
+                 (f"; {listing(loaded, 3)}" if loaded else ""))
 
     # Keep the spare flops off the clock trees and chains
     flops = [(cluster, name) for cluster, cells in clusters.items()
-             for name, master in cells.items() if master == CLUSTER["flop"][0]]
+             for name, master in cells.items() if master == CLUSTER["flop"][0] and name not in listed]
     held = []
     for cluster, name in sorted(flops):
         for pin in FLOP_HELD_PINS:
@@ -432,9 +444,93 @@ def check_outputs(report, layout, lef, clusters):
                 held.append(f"{name} {pin} on {net or 'no net'}")
         if layout.others(name, "Q") or layout.others(name, "Q_N"):
             held.append(f"{name} output loaded")
+    used_flops = sum(1 for cells in clusters.values() for name, master in cells.items()
+                     if master == CLUSTER["flop"][0] and name in listed)
     report.check("outputs", "spare flops off clocks and chains", bool(flops) and not held,
                  f"{len(flops)} flops with CLK, SCE and SCD on tie-lows and outputs unloaded" +
+                 (f", {used_flops} used spare flops apart" if listed else "") +
                  (f"; not: {listing(held, 3)}" if held else ""))
+
+
+def spare_uses(layout, lef, clusters):
+    """What puts each spare to use: an input off its cluster's tie-lows, or an output that drives a cell."""
+    uses = {}
+    for cluster, cells in clusters.items():
+        own_ties = {name for name, master in cells.items() if master == TIE_LOW}
+        for name, master in cells.items():
+            found = []
+            if master == TIE_LOW:
+                # A tie-low is used once it drives a cell other than a spare
+                loads = [f"{inst} {pin}" for inst, pin in layout.others(name, "L_LO") if not inst.startswith("spare_")]
+                if loads:
+                    found.append(f"L_LO drives {listing(loads, 2)}")
+                uses[name] = found
+                continue
+            for pin in lef.inputs(master):
+                net = layout.net_of.get((name, pin))
+                if net is None:
+                    found.append(f"{pin} open")
+                    continue
+                drivers = [inst for inst, driver in layout.nets[net]
+                           if inst == "PIN" or driver in lef.outputs(layout.components[inst][0])]
+                if len(drivers) != 1 or drivers[0] not in own_ties:
+                    found.append(f"{pin} on {net}")
+            for pin in lef.outputs(master):
+                reached = layout.others(name, pin)
+                if reached:
+                    found.append(f"{pin} drives {listing((f'{inst} {load}' for inst, load in reached), 2)}")
+            uses[name] = found
+    return uses
+
+
+def check_used(report, layout, lef, clusters, used):
+    spares = {name: master for cells in clusters.values() for name, master in cells.items()}
+    uses = spare_uses(layout, lef, clusters)
+
+    # Compare the table with the layout
+    wrong = []
+    for name, (master, cluster, use) in sorted(used.items()):
+        if name not in spares:
+            wrong.append(f"{name} not a spare of the layout")
+        elif spares[name] != master:
+            wrong.append(f"{name} is {spares[name]}, listed as {master}")
+    report.check("used", "listed spares in the layout", not wrong,
+                 f"{len(used) - len(wrong)} of {len(used)} listed spares with their masters" +
+                 (f"; {listing(wrong, 3)}" if wrong else ""))
+    taken = sorted(name for name, found in uses.items() if found)
+    unlisted = [name for name in taken if name not in used]
+    report.check("used", "every used spare listed", not unlisted,
+                 f"{len(taken)} used spares, {len(taken) - len(unlisted)} listed" +
+                 (f"; not listed: {listing((f'{name} ({uses[name][0]})' for name in unlisted), 3)}"
+                  if unlisted else ""))
+    idle = sorted(name for name in used if name in spares and not uses[name])
+    report.check("used", "every listed spare used", not idle,
+                 f"{len(used) - len(idle)} of {len(used)} listed spares with an input off the ties or a loaded "
+                 f"output" + (f"; unused: {listing(idle, 3)}" if idle else ""))
+
+    # Check that each used spare flop has left its ties
+    # A spare flop joins a chain and leaves reset only with its clock, reset, scan data and scan enable moved
+    # together with its data pin.
+    flops = sorted(name for name in used if spares.get(name) == CLUSTER["flop"][0])
+    tied = []
+    for name in flops:
+        for pin in lef.inputs(spares[name]):
+            net = layout.net_of.get((name, pin))
+            ties = [inst for inst, driver in layout.nets.get(net, []) if driver == "L_LO"]
+            if net is None:
+                tied.append(f"{name} {pin} open")
+            elif ties:
+                tied.append(f"{name} {pin} on {net} from {ties[0]}")
+    report.check("used", "used spare flops off the tie-lows", not tied,
+                 f"{len(flops)} used spare flops, every input moved" if not tied else listing(tied, 3))
+
+    # Count the used spares and their clusters
+    counted = sorted(set(taken) | set(used))
+    by_cluster = Counter(SPARE_NAME.match(name).group(1) for name in counted if SPARE_NAME.match(name))
+    report.check("budgets", f"at most {USED_SPARES} used spares from at most {USED_CLUSTERS} clusters",
+                 len(counted) <= USED_SPARES and len(by_cluster) <= USED_CLUSTERS,
+                 f"{len(counted)} used spares from {len(by_cluster)} clusters: " +
+                 (", ".join(f"{count} in cluster {cluster}" for cluster, count in sorted(by_cluster.items())) or "none"))
 
 
 def check_metal(report, layout, lef, metal, site_width):
@@ -517,6 +613,7 @@ def main():
     parser.add_argument("layout", help="DEF of the release with spares")
     parser.add_argument("--previous", required=True, help="DEF of the release before, for the budgets")
     parser.add_argument("--metal", type=lambda text: int(text, 0), default=0, help="METAL field that the ties give")
+    parser.add_argument("--used-spares", help="table of the spares that a metal-only ECO uses")
     args = parser.parse_args()
 
     settings = read_settings()
@@ -543,9 +640,25 @@ def main():
         print("FAIL spare check: masters without a size")
         return 1
 
+    # Read the table of used spares
+    used = None
+    if args.used_spares:
+        print(f"reading {args.used_spares}", flush=True)
+        try:
+            used = read_used_spares(args.used_spares)
+        except (OSError, ValueError) as error:
+            report.check("read", args.used_spares, False, str(error))
+            print(f"{report.passed} passed, {report.failed} failed")
+            print("FAIL spare check: the table of used spares could not be read")
+            return 1
+        report.check("read", args.used_spares, True, f"{len(used)} used spares listed")
+
     clusters = check_clusters(report, layout, lef, settings)
-    check_ties(report, layout, lef, clusters)
-    check_outputs(report, layout, lef, clusters)
+    listed = frozenset(used or ())
+    check_ties(report, layout, lef, clusters, listed)
+    check_outputs(report, layout, lef, clusters, listed)
+    if used is not None:
+        check_used(report, layout, lef, clusters, used)
     check_metal(report, layout, lef, args.metal, site_width)
     check_reach(report, layout, lef, cluster_centres(layout, lef, clusters))
 

@@ -2,8 +2,12 @@
 # Scan chain walk
 
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import read_used_spares  # noqa: E402
 
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq?_\d+$")
 LOCKUP_LATCH = re.compile(r"sg13g2_dllrq_\d+$")
@@ -296,9 +300,21 @@ def main():
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--plusargs", help="write each chain's length here as plusargs")
     parser.add_argument("--list", help="write each chain's cells here")
+    parser.add_argument("--used-spares", help="table of the spares that a metal-only ECO uses")
+    parser.add_argument("--max-spread", type=int, help="most flops by which the chains may differ in length")
     args = parser.parse_args()
 
     try:
+        # Read the table of used spares
+        used = None
+        if args.used_spares:
+            print(f"reading {args.used_spares}", flush=True)
+            try:
+                used = read_used_spares(args.used_spares)
+            except ValueError as error:
+                raise NetlistError(str(error))
+            print(f"used spares: {len(used)}, of clusters "
+                  f"{', '.join(sorted({cluster for master, cluster, use in used.values()}))}", flush=True)
         netlist = Netlist(args.netlist, args.top)
         walk = ChainWalk(netlist)
         chains = [walk.walk(index) for index in range(args.chains)]
@@ -318,9 +334,18 @@ def main():
 
     # Set apart the spare flops
     # A spare flop is on no chain by design. It is set apart only while nothing loads its outputs, because a loaded
-    # spare has been taken into use and must then be stitched like any other flop.
+    # spare has been taken into use and must then be stitched like any other flop. A spare that the table of used
+    # spares lists is a functional flop.
+    listed = set(used or ())
+    missing = []
+    if used is not None:
+        missing = sorted(f"{name} is {netlist.instances[name][0]}" if name in netlist.instances else f"{name} missing"
+                         for name, (master, cluster, use) in used.items()
+                         if name not in netlist.instances or netlist.instances[name][0] != master)
+        print(f"used spares in the netlist: {len(used) - len(missing)} of {len(used)} with their masters, "
+              f"{len(listed & scan_flops)} of them scan flops counted as functional")
     loaded_spares = {}
-    spare_names = sorted(name for name in scan_flops if SPARE.match(name))
+    spare_names = sorted(name for name in scan_flops if SPARE.match(name) and name not in listed)
     connections = net_connections(netlist) if spare_names else {}
     for name in spare_names:
         loads = output_loads(netlist, connections, name)
@@ -345,6 +370,17 @@ def main():
         print(f"wrote {args.list}")
 
     faults = []
+    if missing:
+        for text in missing[:10]:
+            print(f"error: used spare {text}")
+        faults.append(f"{len(missing)} used spares not in the netlist as listed")
+    if args.max_spread is not None:
+        lengths = [len(flops) for flops, latches, inverted in chains]
+        spread = max(lengths) - min(lengths)
+        print(f"chain lengths: {', '.join(str(length) for length in lengths)}; spread {spread}, "
+              f"at most {args.max_spread}")
+        if spread > args.max_spread:
+            faults.append(f"chain lengths spread by {spread} flops, over {args.max_spread}")
     if off_chains:
         for name in off_chains[:10]:
             print(f"error: scan flop {name} is on no chain")
