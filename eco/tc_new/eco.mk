@@ -194,14 +194,25 @@ tc-new-own-checks: tc-new-scan-check tc-new-reset-check tc-new-skew-check tc-new
 TC_NEW_FILL_TIMING_DIR := $(TC_NEW_DIR)/fill_timing
 TC_NEW_POWER_DIR := $(TC_NEW_DIR)/power
 
-.PHONY: tc-new-fill-timing tc-new-power-phases
+.PHONY: tc-new-fill-timing tc-new-power-phases tc-new-power-activity
 tc-new-fill-timing: $(TC_NEW_FLOW)/final/timing_summary.rpt $(TC_NEW_FLOW)/final/rouen_che.gds
 	$(MAKE) --no-print-directory SPARES_FILL_LAYOUT=$(TC_NEW_FLOW) SPARES_FILL_TIMING_DIR=$(TC_NEW_FILL_TIMING_DIR) \
 		spares-fill-timing
 
-tc-new-power-phases: $(TC_NEW_SRC)/applied.txt $(TC_NEW_FLOW)/final/timing_summary.rpt
-	$(MAKE) --no-print-directory SPARES_SRC=$(TC_NEW_SRC) SPARES_POWER_DIR=$(TC_NEW_POWER_DIR) \
-		SPARES_POWER_FINAL=$(TC_NEW_FLOW)/final spares-power-phases
+# The phase and window runs come from the 1.2 rules, called on the 1.3.1
+# folders by a target without a file, so that no rule of this file names
+# their outputs. The reports then come from the 1.3 rules, with the window
+# runs held old, since the 1.3 rule for them would call the 1.2 rules again.
+tc_new_power_runs := $(addprefix $(TC_NEW_POWER_DIR)/,activity/index.tsv toggles.rpt activity/toggles.rpt)
+
+tc-new-power-activity: $(TC_NEW_SRC)/applied.txt $(TC_NEW_FLOW)/final/timing_summary.rpt
+	$(MAKE) --no-print-directory GATING_SRC=$(TC_NEW_SRC) GATING_POWER_DIR=$(TC_NEW_POWER_DIR) \
+		GATING_POWER_FINAL=$(TC_NEW_FLOW)/final $(tc_new_power_runs)
+
+tc-new-power-phases: tc-new-power-activity
+	$(MAKE) --no-print-directory SPARES_POWER_DIR=$(TC_NEW_POWER_DIR) SPARES_POWER_FINAL=$(TC_NEW_FLOW)/final \
+		$(addprefix -o ,$(tc_new_power_runs)) $(TC_NEW_POWER_DIR)/budget.rpt
+	@echo "1.3.1 power by phase on $(TC_NEW_FLOW)/final: $(TC_NEW_POWER_DIR)/budget.rpt"
 
 # Hand-off views of release 1.3.1
 TC_NEW_HANDOFF_DIR := $(TC_NEW_DIR)/handoff
@@ -277,3 +288,14 @@ test-tc-new-wiring: $(TC_NEW_WIRES)/rouen_che.def eco/tc_new/connect.tcl eco/tc_
 	@echo "the wiring stages refused the missing spare and the open net"
 
 .PHONY: test-tc-new-wiring
+
+# Draw the used spares and the new wires at the west edge
+TC_NEW_PICTURE_RUN ?= run 31
+doc/images/rouen_che_tc_new.png: $(TC_NEW_FLOW)/final/rouen_che.def $(SPARES_FLOW)/final/rouen_che.def \
+		$(TC_NEW_FLOW)/connect/spares_used.tsv scripts/metal_eco_picture.py scripts/layout_cells.py
+	$(PYTHON_EXE) scripts/metal_eco_picture.py $< --before $(SPARES_FLOW)/final/rouen_che.def \
+		--table $(TC_NEW_FLOW)/connect/spares_used.tsv --box 0 730 150 1215 \
+		--title "TC_NEW on release 1.3, west edge, $(TC_NEW_PICTURE_RUN)" --width 600 --out $@
+
+.PHONY: tc-new-picture
+tc-new-picture: doc/images/rouen_che_tc_new.png
