@@ -40,6 +40,7 @@ include eco/spares/power.mk
 include eco/spares/fill_timing.mk
 include eco/spares/metal_trial.mk
 include eco/tc_new/eco.mk
+include eco/tc_new/checks.mk
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
@@ -75,20 +76,35 @@ SIGNOFF_SPARES := signoff run signoff/rouen_che_spares.toml -j $(THREADS)
 spares-function-check: spares-src
 	$(SIGNOFF_SPARES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/spares_function
 
-# The function checks of the four releases and their layouts run side by side
-ci-functions: model-check function-check mbist-function-check gating-function-check gating-cases-check \
-		gating-bench gating-bench-1.1 test-gating-checker spares-function-check spares-bench
+# The TC_NEW ECO's sources and bench
+SIGNOFF_TC_NEW := signoff run signoff/rouen_che_tc_new.toml -j $(THREADS)
 
-ci-layouts: place check-floorplan test-floorplan-check equivalence early-check bist-clock-check \
-		test-bist-clock-check eco-equivalence gating-bist-clock-check gating-latency test-gating-latency-check \
-		gating-equivalence spares-equivalence
+tc-new-function-check: tc-new-src
+	$(SIGNOFF_TC_NEW) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/tc_new_function
+
+# The function checks of the five releases and their layouts run side by side
+# The layouts come first, since the chain from synthesis to the 1.3.1 layout,
+# with the 1.3 layout's metal fill in it, is the longest step.
+ci-functions: model-check function-check mbist-function-check gating-function-check gating-cases-check \
+		gating-bench gating-bench-1.1 test-gating-checker spares-function-check spares-bench tc-new-function-check
+
+ci-layouts: tc-new-equivalence test-tc-new-wiring spares-equivalence place check-floorplan test-floorplan-check \
+		equivalence early-check bist-clock-check test-bist-clock-check eco-equivalence gating-bist-clock-check \
+		gating-latency test-gating-latency-check gating-equivalence
+
+# Checks that read the layouts without remaking them, then their bad inputs
+ci-layout-checks: gating-toggle-check spares-check spares-metal-bench tc-new-spares-check tc-new-scan-check \
+		tc-new-floorplan-check
+
+ci-bad-inputs: test-gating-toggle-check test-spares-check test-spares-bench test-tc-new-checks
 
 ci:
-	$(MAKE) eco-src gating-src spares-src
-	$(MAKE) -j3 ci-functions ci-layouts
-	$(MAKE) gating-toggle-check test-gating-toggle-check spares-check test-spares-check spares-metal-bench \
-		test-spares-bench
+	$(MAKE) eco-src gating-src spares-src tc-new-src
+	$(MAKE) -j8 ci-layouts ci-functions
+	$(MAKE) -j4 ci-layout-checks
+	$(MAKE) -j4 ci-bad-inputs
 	@echo "ci: every step passed"
 
 .PHONY: model-check function-check early-check mbist-function-check gating-function-check spares-function-check
+.PHONY: tc-new-function-check ci-layout-checks ci-bad-inputs
 .PHONY: ci-functions ci-layouts
