@@ -428,9 +428,9 @@ diff -ruN a/tb/che_tc_new_tests.svh b/tb/che_tc_new_tests.svh
 +  endtask
 +
 +  // Aim a read at an edge around a tracking run
-+  // The strobe is delayed until a register edge A lies in the core cycle
-+  // that puts the core's access on the target edge. The reads before the
-+  // aimed one and after it come at random gaps, each with a STATUS read.
++  // The strobe is delayed, by up to 15 cycles, until a register edge A lies
++  // in the core cycle that puts the access on the target edge, clear of
++  // the core edges. The reads around it come at random gaps, each with a STATUS read.
 +  task automatic aimed_slot(input int run_delay, input int offset, input bit status_read,
 +                            input string what);
 +    logic [15:0] value;
@@ -450,7 +450,7 @@ diff -ruN a/tb/che_tc_new_tests.svh b/tb/che_tc_new_tests.svh
 +    wait_set_complete(40000, complete_edge);
 +    core_sync();
 +    delay = -1;
-+    for (int k = 0; k < 8 && delay < 0; k++)
++    for (int k = 0; k < 16 && delay < 0; k++)
 +      if (aim_time(core_edge + 1 + k + run_delay + offset) >= 0) delay = k;
 +    if (delay < 0) abort($sformatf("%s: no strobe delay puts a register edge in the aimed core cycle", what));
 +    target = core_edge + 1 + delay + run_delay + offset;
