@@ -375,11 +375,37 @@ memory test's long compare nets, which the fill took to -0.942 ns in 1.2 by
 the method of run 13, so that setup stays at +0.075 ns with the fill in
 1.3 (run 27).
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 adds STATUS.TC_NEW (doc/interface.rst, Timing correction) and
+sets METAL to 1, so REVISION reads 0x00001301. Nothing changes at the pins:
+the ports, pin shapes, pin order, outline, modes and constraints are those
+of release 1.3, and only Metal1 to Metal3, Via1 and Via2 differ, with their
+fill (specification, TC_NEW by metal-only ECO). A chip that takes 1.3 takes
+1.3.1 with new masks for those five layers alone.
+
+What your firmware sees change is bit 6 of STATUS, which reads zero in 1.0
+to 1.3. It is set when a tracking run gives a new correction and cleared
+when the core takes a read of TC, so poll STATUS and read TC when the bit is
+set. A read of TC that a register-port reset cuts short still clears the
+bit, so read TC once after each ``rst_reg_n``. STATUS is read-only, and
+firmware written for 1.3 is not affected.
+
+The LEF has the same pins, shapes and obstructions as 1.3's, with the pins
+in another order. The timing views move only where a changed net meets a
+port or the clock: ``tc_valid``'s clock-to-output, whose register now also
+drives the flag's next state, is up to 0.122 ns longer at the slow corner
+and up to 0.090 ns shorter at the fast corner, ``clk_core``'s insertion
+delay is up to 0.014 ns longer slow, and every other arc moves by at most
+0.014 ns. Power stays within every 1.2 budget, the memory test at 96.98 mW
+and DRX capture at 5.63 mW at the typical corner (run 31).
+
 Open items
 ----------
 
 The figures in this table are from runs 14 (release 1.0), 18 (release
-1.1), 25 (release 1.2) and 27 and 28 (release 1.3).
+1.1), 25 (release 1.2), 27 and 28 (release 1.3) and 31 (release 1.3.1).
 
 ============================= =================================================
 Item                          Reason
@@ -396,8 +422,8 @@ size                          The plan estimated about 32,000 placed cells.
                               release 1.2 52,752 and release 1.3 54,591.
                               The outline is frozen, so the die size given
                               under Pins stands for all four.
-latency window in 1.2, 1.3    Five memory-test units end 35 to 78 ps later
-                              than in 1.1 at the slow corner, against the
+latency window in 1.2 to      Five memory-test units end 35 to 95 ps later
+1.3.1                         than in 1.1 at the slow corner, against the
                               specification's window of 0 to 30 ps; none is
                               early, and sign-off timing passes. Nothing at
                               the ports depends on it.
