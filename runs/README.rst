@@ -35,6 +35,7 @@ Run Commit   Stage reached             WNS     TNS     Hold   Overflow DRC  Core
 28  ee1db32  four releases, PASS       +0.306  0.000   +0.061 0        0    2186 x 1448
 29  b608289  release, SIGNOFF PASS     +0.306  0.000   +0.061 0        0    2186 x 1448
 30  277a4cd  four releases, PASS       +0.306  0.000   +0.061 0        0    2186 x 1448
+31  2e56839  1.3.1 ECO, SIGNOFF FAIL    +0.306  0.000   +0.061 0        0    2186 x 1448
 === ======== ========================= ======= ======= ====== ======== ==== ================
 
 Run 07's DRC count is the two global density rules that ``signoff/pending``
@@ -67,7 +68,11 @@ metal fill; its slacks are the sign-off's on the final layout of that run.
 Run 28 is the record run of all four releases, whose rows give release
 1.3's figures. Run 29 is the release run of all four, which rebuilt run
 28's layouts byte for byte but for the GDS header, and run 30 the record
-run again on the final commit, with the same layouts and figures.
+run again on the final commit, with the same layouts and figures. Run 31
+is the first layout of release 1.3.1, by metal-only ECO on the 1.3 layout,
+signed off in the working build; every item passed but the bench on the
+netlists, where the new test stopped on its own aiming, which commit
+8f5f0d0 mends.
 
 Hold before the clock tree is not meaningful; it is listed for completeness.
 Overflow and DRC need global and detailed routing, which runs 01 and 02 did

@@ -64,3 +64,20 @@ rouen_che_spares,setup_slack_ns,0.30602
 rouen_che_spares,synth_cells,43311
 rouen_che_spares,timed_endpoints,52743
 rouen_che_spares,wire_length_um,3.79603e+06
+rouen_che_tc_new,bench_mbist_cycles,35862
+rouen_che_tc_new,bench_mbist_end_ns,294180
+rouen_che_tc_new,bench_mbist_start_ns,2561
+rouen_che_tc_new,bench_warmup_cycles,22003
+rouen_che_tc_new,cell_area_um2,1.04354e+06
+rouen_che_tc_new,core_area_um2,3.16534e+06
+rouen_che_tc_new,die_area_um2,3.24457e+06
+rouen_che_tc_new,excepted_endpoints,9521
+rouen_che_tc_new,exceptions,14
+rouen_che_tc_new,hold_slack_ns,0.060562
+rouen_che_tc_new,max_delays_ns,48.138
+rouen_che_tc_new,period_ns,8.138
+rouen_che_tc_new,power_mw,97.5901
+rouen_che_tc_new,setup_slack_ns,0.30602
+rouen_che_tc_new,synth_cells,43345
+rouen_che_tc_new,timed_endpoints,52750
+rouen_che_tc_new,wire_length_um,3.79868e+06
