@@ -295,7 +295,7 @@ doc/images/rouen_che_tc_new.png: $(TC_NEW_FLOW)/final/rouen_che.def $(SPARES_FLO
 		$(TC_NEW_FLOW)/connect/spares_used.tsv scripts/metal_eco_picture.py scripts/layout_cells.py
 	$(PYTHON_EXE) scripts/metal_eco_picture.py $< --before $(SPARES_FLOW)/final/rouen_che.def \
 		--table $(TC_NEW_FLOW)/connect/spares_used.tsv --box 0 730 150 1215 \
-		--title "TC_NEW on release 1.3, west edge, $(TC_NEW_PICTURE_RUN)" --width 600 --out $@
+		--title "Release 1.3.1, $(TC_NEW_PICTURE_RUN)" --width 600 --out $@
 
 .PHONY: tc-new-picture
 tc-new-picture: doc/images/rouen_che_tc_new.png
