@@ -160,7 +160,9 @@ signoff-base: $(LAYOUT_DIR)/final/rouen_che.gds $(LAYOUT_DIR)/final/timing_summa
 	exit $$status
 
 # Sign off release 1.0 and the ECOs on it: memory test, its clock gating, spare cells and REVISION, TC_NEW
-signoff: signoff-base signoff-mbist signoff-mbist-gating signoff-spares signoff-tc-new
+# The latest release comes first, since its sign-off took longest (run 31),
+# so that make -j2 starts it at once.
+signoff: signoff-tc-new signoff-spares signoff-mbist-gating signoff-mbist signoff-base
 
 .PHONY: final handoff doc-pictures signoff-base
 handoff: $(handoff_views)
