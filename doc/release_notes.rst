@@ -394,3 +394,123 @@ Rebuilding the views
 spares-handoff`` copies release 1.3's GDS, netlist and SPEF into
 ``build/eco/spares/handoff/`` beside the views that the sign-off compares
 with ``handoff/spares/``.
+
+Release 1.3.1
+=============
+
+Release 1.3.1 adds STATUS.TC_NEW, a flag that a tracking run sets and a
+read of TC clears, and sets METAL to 1, so REVISION reads 0x00001301
+(doc/interface.rst, Timing correction and Revision register). It is the
+first metal-only release: a change of Metal1 to Metal3, Via1 and Via2 on
+the routed 1.3 layout that wires twelve spare cells of clusters 44 and 66
+and moves METAL bit 0 to its tie-high (specification, TC_NEW by metal-only
+ECO). Ports, pins, pin order, outline, every cell and its place, the base
+layers and every layer from Via3 up are those of release 1.3, fill
+included. Its sign-off configuration is ``signoff/rouen_che_tc_new.toml``.
+
+Only releases 1.3 and 1.3.1 are for tape-out. With the metal fill in the
+extraction, the 1.2 layout misses setup by 0.942 ns on the memory test's
+compare paths (run 27), and release 1.1 has the same paths and was not
+measured so. Releases 1.1 and 1.2 stay as they were signed off; release 1.3
+repairs those paths, and 1.3.1 keeps the repair.
+
+Release 1.3.1 is the layout of commit 8f5f0d0, whose layout files are
+those of run 31 (runs/31-tc-new-eco.rst), which made the layout in the
+working build and signed it off with every item passing but the bench on
+the netlists, where the new test stopped on its own aiming; 8f5f0d0 mends
+the test and changes no layout file. Run 32 (runs/32-signoff-1.3.1.rst) built all five releases from a clone of
+8f5f0d0 into an empty build folder, rebuilt run 31's layout byte for byte,
+and signed off ``rouen_che_tc_new``, ``rouen_che_spares`` and
+``rouen_che_mbist_gating`` with ``--record``, each with SIGNOFF PASS; the
+sign-off of ``rouen_che_mbist`` and ``rouen_che`` was stopped unfinished
+when the work was landed. No release run with the release bars has been made
+for 1.3.1 yet. The views below are what ``make signoff`` and ``make
+tc-new-handoff`` write into ``build/eco/tc_new/handoff/``. The abstract, the
+timing views and the constraints are committed in ``handoff/tc_new/`` and
+compared by every sign-off run of the ECO (``[[rebuilt]]``).
+
+=============================== ============ =================================================================
+View                            Committed    SHA-256
+=============================== ============ =================================================================
+``rouen_che.lef``               yes          24e20ea5d1a5771c33a4e8b2172e6374b1caa7b7bbb26a661fd44333897f271e
+``rouen_che_slow.lib``          yes          36a5c87d3476c1c175f8c83949af592a03f5da63f45c1800ceb96750975a38c3
+``rouen_che_fast.lib``          yes          bd39d272074215a4e4ca8795c1f1cefe10716a5db456e337e75739fbfd1431b9
+``rouen_che_func.sdc``          yes          83425854463fc2478fa056f43d83d18d7dfa6bacce895a41eecef2260d13ddf2
+``rouen_che_shift.sdc``         yes          bac6a2e3eefda3e0ec89f26956ee97121b1423bd0659296f840a45e4e8e55916
+``rouen_che.v``                 no           5709eff364f7ae07011d3154070b10580c1747f2355688fc93203b712f6af7ca
+``rouen_che_slow.spef``         no           dc8b3cf142769335c4c301e824f4b43e95af83a7f8b2a95a6dca7d08126f831d
+``rouen_che_fast.spef``         no           c9e72314d48bc5e3d2e54579e77b01264563c3730a0f625d202b6506d3621ac1
+``rouen_che.gds``               no           a8c75af8725c0ee7fafbf31e787cdb82955be35449441e395c7c7c0f5d59b8d2
+=============================== ============ =================================================================
+
+The netlist, SPEF and GDS checksums are those of run 31's
+``build/eco/tc_new/flow/final/``, which ``make tc-new-handoff`` copies
+unchanged. A rebuild stamps a new time into the GDS header, so a rebuilt
+GDS is compared cell by cell and shape by shape. Both constraint files
+equal 1.3's byte for byte.
+
+What changed from 1.3
+---------------------
+
+================================ ==============================================
+Item                             Change
+================================ ==============================================
+ports, pins                      none; the LEF holds the same pins, shapes and
+                                 obstructions, with the pins in another order
+registers                        STATUS bit 6 TC_NEW; REVISION 0x00001301
+spare cells                      12 used, 8 of cluster 44 and 4 of cluster 66,
+                                 the scan flop ``spare_44_flop`` among them;
+                                 every other spare still tied
+cuts                             the tie connections of 28 spare inputs, the
+                                 read register's bit 6 data pin, the scan
+                                 data pin of ``u_reg_cdc.core_rdata[19]`` and
+                                 METAL bit 0's tie-low
+scan                             ``spare_44_flop`` in chain 5 between
+                                 ``u_reg_cdc.core_rdata[23]`` and ``[19]``;
+                                 chains of 1,156 to 1,158 flops
+cells                            none added, removed, moved or resized; the
+                                 sign-off counts the METAL tie-high as added
+                                 and one tie-low left without a load as
+                                 removed, by their connections
+masks                            Metal1, Via1, Metal2, Via2, Metal3 and their
+                                 fill; 32 nets rerouted
+timing                           as 1.3: setup +0.306 ns slow, hold +0.061 ns
+                                 fast at sign-off, +0.075 ns setup with the
+                                 metal fill by the flow's extraction
+timing views                     ``tc_valid`` clock-to-output up to 0.122 ns
+                                 longer slow; ``clk_core`` insertion delay up
+                                 to 0.014 ns longer slow; every other arc
+                                 within 0.014 ns
+power, typical corner            memory test 96.98 mW (1.3: 96.97), DRX
+                                 capture 5.63 mW (1.3: 5.63)
+================================ ==============================================
+
+Every 1.3 test passes unchanged on the 1.3.1 RTL and netlists, the REVISION
+check told to expect METAL 1. The 1.3.1 testbench adds TC_NEW after each
+reset, run, TC and STATUS access and ``rst_reg_n`` alone, TC reads at every
+edge from three before to three after the edge that samples ``tc_valid``,
+two runs between reads, a TC read cut short by ``rst_reg_n``, and
+``reg_ack`` at exactly the third register edge after acceptance.
+
+What is open
+------------
+
+======================= =======================================================
+Item                    Reason
+======================= =======================================================
+cell count goal         The sign-off counts the moved METAL tie as one cell
+                        added, and takes no exception for it, so the goal
+                        allows one.
+latency window          The memory-test units' latency of 1.2 is kept, five
+                        of them over the window (``gating_latency_window``).
+kept stubs              Nets that reach Metal4 keep every 1.3 wire; only the
+                        Via1 landing of a cut pin is removed.
+======================= =======================================================
+
+Rebuilding the views
+--------------------
+
+``make signoff`` builds and signs off all five releases. ``make
+tc-new-handoff`` copies release 1.3.1's GDS, netlist and SPEF into
+``build/eco/tc_new/handoff/`` beside the views that the sign-off compares
+with ``handoff/tc_new/``.
