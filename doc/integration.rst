@@ -161,7 +161,7 @@ two-flop synchronizers inside the block, and the hand-off constraints bound
 those paths.
 
 You may assert each reset at any time, and it must stay low for at least
-160 ns. It is released through a two-flop synchronizer, and inputs sampled at
+four ``clk_reg`` periods, 160 ns at 26 MHz. It is released through a two-flop synchronizer, and inputs sampled at
 the first two edges after the release are ignored. ``scan_mode``
 bypasses both synchronizers. In function, hold ``scan_mode`` and ``scan_en``
 low.

@@ -76,19 +76,20 @@ the release. No port accepts a transfer while the logic behind it is in reset.
 ================ ================================================================== ===============
 Reset            Effect alone                                                       Minimum length
 ================ ================================================================== ===============
-``rst_core_n``   clears the sequencer, capture, engine, JD port, every register      160 ns
-                 and table, and the core side of the register crossing. Memory
+``rst_core_n``   clears the sequencer, capture, engine, JD port, every register      4 ``clk_reg``
+                 and table, and the core side of the register crossing. Memory       periods
                  contents are kept but no set is pending. A register transfer in
                  progress is held and carried out once the core leaves reset
                  (see below). ``jd_ready``, ``jd_matrix_ready``, ``jd_rvalid``
                  and ``tc_valid`` are low.
-``rst_reg_n``    clears the register side of the crossing only. ``reg_ack`` is low. 160 ns
-                 A transfer in progress is carried out whole or dropped (below).
+``rst_reg_n``    clears the register side of the crossing only. ``reg_ack`` is low. 4 ``clk_reg``
+                 A transfer in progress is carried out whole or dropped (below).     periods
                  The core keeps running.
 ================ ================================================================== ===============
 
-A minimum length of 160 ns covers four ``clk_reg`` periods: the reset's own
-synchronizer and the other domain's two-flop view of it. In ``shift`` mode
+The minimum length is at least four ``clk_reg`` periods, 160 ns at 26 MHz. It
+covers the reset's own synchronizer and the other domain's two-flop view of
+it. In ``shift`` mode
 ``scan_mode`` bypasses both synchronizers.
 
 Sample port
@@ -101,7 +102,8 @@ takes a valid word in every cycle.
 After each strobe the valid words are counted from zero. A word sampled at the
 same edge as the strobe is word 0 of the new slot. If the slot's window is
 armed, words ``WINDOW.OFFSET`` to ``WINDOW.OFFSET + 207`` are stored as chips 0
-to 207 of the window. Valid words outside a window are ignored.
+to 207 of the window. The capture takes WINDOW.OFFSET at the strobe that arms
+the window. Valid words outside a window are ignored.
 
 Slot strobe
 -----------
@@ -109,13 +111,19 @@ Slot strobe
 ``slot_strobe`` is a one-cycle pulse at each slot boundary. The strobe is
 registered at the edge that samples it (E(s)). At a strobe the block:
 
-#. ends any window still being captured (the buffer stays free, and
-   FLAGS.WINDOW_DROPPED is set);
+#. ends any window still being captured, from the strobe that arms it until
+   the edge that samples its last chip (the buffer stays free, and
+   FLAGS.WINDOW_DROPPED is set). An armed window that has taken no chip yet
+   is included;
 #. arms a window into the next slot buffer if it is free, or else sets
    FLAGS.WINDOW_DROPPED (in IDLE, no window is armed);
 #. in LIVE, or at live entry, presents the set that is due (see below).
 
-Strobes closer than 210 cycles apart, plus the window offset, cut every window
+At live entry the warm-up windows are released first, and the live-entry
+strobe arms its window into buffer 0. A warm-up window still being captured is
+dropped without WINDOW_DROPPED.
+
+Strobes closer than 208 cycles apart, plus the window offset, cut every window
 short.
 
 Joint-detection port
@@ -127,7 +135,7 @@ Address map
 ================ ======================== ====================================
 ``jd_addr``      Contents                 ``jd_rdata``
 ================ ======================== ====================================
-0x000 to 0x1FF   combined responses       code*32 + chip; ant1 I, ant1 Q, ant0 I, ant0 Q, each 12 bit sign-extended to 16
+0x000 to 0x1FF   combined responses       code*32 + chip; ant1 I, ant1 Q, ant0 I, ant0 Q, each 12 bit sign-extended to 16. Codes k >= K and chip 31 of every code are not written, and read what the memory last held
 0x200 to 0x3FF   correlation blocks       0x200 + 16k + l: lag-0; 0x300 + 16k + l: lag-1. I (31:16), Q (15:0); bits 63:32 zero
 0x400 to 0x7FF   reserved                 zero
 ================ ======================== ====================================
@@ -156,7 +164,7 @@ COMPLETE     the set for slot T is complete and waits for its strobe
 PRESENTED    ``jd_matrix_ready`` is high; JD reads the set
 ============ ============================================================
 
-Each strobe advances the slot index. The set made for a live slot carries that
+Each strobe outside IDLE advances the slot index. The set made for a live slot carries that
 slot's index T and is due at the next strobe (index T+1). The warm-up set
 carries the index current at its completion, so it is due at the first strobe
 after it completes. At each edge the port applies, in this order:
@@ -182,7 +190,8 @@ after it completes. At each edge the port applies, in this order:
 
 When done and the registered strobe meet at one edge, done retires the set
 first, so the strobe finds the memories empty and sets FLAGS.SET_OVERRUN. A
-strobe during DRX or warm-up presents nothing and sets no flag.
+strobe during DRX or warm-up presents nothing and sets neither SET_OVERRUN
+nor SET_LATE.
 
 Timing correction
 -----------------
@@ -239,8 +248,10 @@ All register-port signals are sampled at ``clk_reg`` edges.
    ``reg_req`` low. Do not raise ``reg_req`` again before you have sampled
    ``reg_ack`` low.
 
-A new request is not taken before the core has ended the previous one, so
-back-to-back transfers take about five ``clk_reg`` cycles each.
+The crossing takes a new request only once it sees the core's acknowledge
+low, which is no earlier than the third edge after ``reg_ack`` rose. A transfer
+therefore takes at least six ``clk_reg`` cycles, and seven with a master that
+registers ``reg_ack``.
 
 A reset during a transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -302,8 +313,11 @@ Address         Name         Access Fields
                                     13:8 SELECT, one bit per SRAM, 0x3F after reset
 0x0041          MBIST_STATUS RO     release 1.1: 0 BUSY; 1 DONE; 13:8 FAIL, one bit per SRAM
 0x0048 - 0x004D MBIST_FAIL   RO     release 1.1, register n for SRAM n: 31 FAIL; 18:16 background;
-                                    14:12 element; 8:0 address, of the first failing read
+                                    14:12 element; 8:0 address, of the first failing read; zero for an SRAM
+                                    with no failing read
 =============== ============ ====== ==========================================================================
+
+Bits outside the listed fields read as zero and ignore writes.
 
 A write takes effect at the core's access edge. You can write the tables in
 any state, including DRX. A table write while the engine uses that table takes
@@ -311,9 +325,13 @@ effect mid-run, so write the tables before DRX entry or during DRX capture.
 SHIFTS and CODES are different: the matrix unit takes them when a set
 starts, so a write during a set applies from the next set.
 A DRX request is taken in IDLE at once, and in LIVE at the first cycle in
-which the engine is idle (waiting for a window or for the matrix memories). It
-is held in WAKE and WARM until live entry. In DRX a request is taken at once
-and restarts the capture.
+which the engine is idle (at the end of a tracking run or of a set, or while
+the engine waits for a window or for the matrix memories). It is held in WAKE
+and WARM until live entry and taken in the first cycle of LIVE, so the
+live-entry strobe presents the warm-up set and ``jd_matrix_ready`` is high for
+that one cycle before DRX entry clears it. In DRX a request is taken at once
+and restarts the capture. Writing 0 to DRX has no effect. A waiting request
+stands until it is taken.
 
 Memory test registers
 ~~~~~~~~~~~~~~~~~~~~~

@@ -155,13 +155,18 @@ and for all ``k, l < K`` the lag-1 entry is
 
 ``R1[k][l] = sum over antennas and n = 16..30 of conj(b_k[n]) * b_l[n-16]``.
 
+Here ``b_k[n]`` is the stored combined response, rounded and saturated to 12
+bits.
+
 The exact sums fit in 32 bits. Each is shifted right by ``SHIFTS.BLOCK`` (0 to
 31), rounded to nearest with ties to even, and saturated to 16-bit I and Q.
 For ``k < l`` the twin ``R0[l][k]`` is stored as well. Its real part is that of
 ``R0[k][l]`` and its imaginary part is rounded and saturated from the negated
 wide sum. Negating the stored value would be wrong at saturation (+40,000 gives
 +32,767, but -40,000 gives -32,768). Entries with ``k >= K`` or ``l >= K`` are
-not written and keep their old contents.
+not written and keep their old contents. Combined responses of codes
+``k >= K``, and chip 31 of every code, are not written either, and a read of
+them returns what the memory last held.
 
 Correlator pipeline
 -------------------
@@ -223,20 +228,26 @@ LIVE         each new window: correlation, tracking, matrix set                 
 
 Writing 1 to CTRL.DRX (see the interface document) enters DRX from IDLE or
 LIVE once the engine is idle. Entry clears the slot buffers and any matrix set
-that is pending or presented. The four strobes that follow arm the four
+that is pending or presented. DRX entry ends a window in capture without
+setting WINDOW_DROPPED. The four strobes that follow arm the four
 windows. The write of the fourth window's last chip starts WAKE.
 
 In WARM the engine correlates the four buffers in order, runs the tracker over
 all four IR regions, and makes one matrix set from region 3. Strobes during
 warm-up still arm windows, but these are released at live entry. The first
 strobe after the warm-up set is complete presents that set and starts LIVE.
+At live entry the warm-up windows are released first, and the live-entry
+strobe arms its window into buffer 0. A warm-up window still being captured is
+dropped without WINDOW_DROPPED.
 
 In LIVE, each strobe arms the window of a new slot. When the window is full,
 the engine correlates it into its region, runs the tracker over all four
 regions (so over the four most recent windows), writes ``tc_value``, and makes
 the slot's matrix set once the matrix memories are free. A set is due at the
 strobe that follows its own slot's strobe. If that strobe has already come
-when the matrix phase would start, the phase is skipped.
+when the matrix phase would start, the phase is skipped. An overdue set is
+skipped at the end of its tracking run if its due strobe has come, or else at
+that strobe if it comes while the phase waits for the matrix memories.
 
 Warm-up cycle budget
 ~~~~~~~~~~~~~~~~~~~~
