@@ -97,21 +97,27 @@ proc unit_cells {unit patterns} {
     get_cells [lmap pattern $patterns {string cat $unit $::unit_separator $pattern}]
 }
 
-# Register-port crossing, register side to core
+# Register-port crossing
+# In shift the tester drives both clock ports from one clock and captures through these paths, so they are timed
+# there like any path of that clock, setup and hold. The exceptions below hold in function alone.
 set reg_to_core [unit_cells u_reg_cdc {request$* reg_up$* hold_*}]
-# The core reads the request and the register side's reset state through two-flop synchronizers, and the held
-# address and write data only two core edges after it has seen the request. One core period bounds them all.
-set_max_delay $core_period -ignore_clock_latency -from $reg_to_core -to [get_clocks clk_core]
-# The clocks are asynchronous, so these paths have no hold relation
-set_false_path -hold -from $reg_to_core -to [get_clocks clk_core]
-
-# Register-port crossing, core to register side
 set core_to_reg [unit_cells u_reg_cdc {core_ack$* core_up$* core_rdata*}]
-# The register side reads the acknowledge and the core's reset state through two-flop synchronizers, and the held
-# read data only after it has seen the acknowledge. One core period bounds them all.
-set_max_delay $core_period -ignore_clock_latency -from $core_to_reg -to [get_clocks clk_reg]
-# The clocks are asynchronous, so these paths have no hold relation
-set_false_path -hold -from $core_to_reg -to [get_clocks clk_reg]
+
+if {!$shift} {
+    # Register side to core
+    # The core reads the request and the register side's reset state through two-flop synchronizers, and the held
+    # address and write data only two core edges after it has seen the request. One core period bounds them all.
+    set_max_delay $core_period -ignore_clock_latency -from $reg_to_core -to [get_clocks clk_core]
+    # The clocks are asynchronous, so these paths have no hold relation
+    set_false_path -hold -from $reg_to_core -to [get_clocks clk_core]
+
+    # Core to register side
+    # The register side reads the acknowledge and the core's reset state through two-flop synchronizers, and the
+    # held read data only after it has seen the acknowledge. One core period bounds them all.
+    set_max_delay $core_period -ignore_clock_latency -from $core_to_reg -to [get_clocks clk_reg]
+    # The clocks are asynchronous, so these paths have no hold relation
+    set_false_path -hold -from $core_to_reg -to [get_clocks clk_reg]
+}
 
 # Stall and sample fan-out
 # The stall and run enables must reach every lane, ring and data-out gate in the cycle after the write request, and
