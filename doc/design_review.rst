@@ -94,7 +94,8 @@ plusargs in ``design.json``.
        discarded with SET_LATE. A strobe while a set is presented flags
        SET_OVERRUN and leaves ready high until done. When done and a strobe
        meet, done acts first.
-     - bench ``test=jd``
+     - bench ``test=jd``; from release 1.4 also ``test=overdue_sets``
+       (five strobes within one window's processing, JD prompt and holding)
    * - DR-11
      - The stall was decided from the bank read in cycle t. When the address
        counter moved to the other bank at E(t+1), or started from idle, the
