@@ -41,6 +41,7 @@ include eco/spares/fill_timing.mk
 include eco/spares/metal_trial.mk
 include eco/tc_new/eco.mk
 include eco/tc_new/checks.mk
+include eco/overdue_set/eco.mk
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
