@@ -66,10 +66,12 @@ figure = "bench_mbist_cycles"
 max = 40000
 
 # The window registers and their selection take 16 cells, REVISION's bit 10
-# one, the register clock's delay three, and repair buffers the rest.
+# one and the register clock's delay four. Hold repair in shift pads the
+# register side's paths from scan_en, the ports and the core to 0.05 ns, and
+# takes the rest.
 [[goal]]
 figure = "cells_added"
-max = 60
+max = 200
 
 [[goal]]
 figure = "cells_resized"
