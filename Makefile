@@ -42,6 +42,7 @@ include eco/spares/metal_trial.mk
 include eco/tc_new/eco.mk
 include eco/tc_new/checks.mk
 include eco/overdue_set/eco.mk
+include eco/overdue_set/bench.mk
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff
@@ -83,29 +84,29 @@ SIGNOFF_TC_NEW := signoff run signoff/rouen_che_tc_new.toml -j $(THREADS)
 tc-new-function-check: tc-new-src
 	$(SIGNOFF_TC_NEW) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/tc_new_function
 
-# The function checks of the five releases and their layouts run side by side
-# The layouts come first, since the chain from synthesis to the 1.3.1 layout,
-# with the 1.3 layout's metal fill in it, is the longest step.
-ci-functions: model-check function-check mbist-function-check gating-function-check gating-cases-check \
-		gating-bench gating-bench-1.1 test-gating-checker spares-function-check spares-bench tc-new-function-check
+# The release 1.4 sources, bench and layout checks
+SIGNOFF_OVERDUE := signoff run signoff/rouen_che_overdue_set.toml -j $(THREADS)
 
-ci-layouts: tc-new-equivalence test-tc-new-wiring spares-equivalence place check-floorplan test-floorplan-check \
-		equivalence early-check bist-clock-check test-bist-clock-check eco-equivalence gating-bist-clock-check \
-		gating-latency test-gating-latency-check gating-equivalence
+overdue-function-check: overdue-src
+	$(SIGNOFF_OVERDUE) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/overdue_function
 
-# Checks that read the layouts without remaking them, then their bad inputs
-ci-layout-checks: gating-toggle-check spares-check spares-metal-bench tc-new-spares-check tc-new-scan-check \
-		tc-new-floorplan-check
+# The function checks and the layouts run side by side
+# The chain from synthesis to the 1.4 layout, with the 1.3 layout's metal
+# fill in it, is the longest step, so the layouts come first. Releases 1.0 to
+# 1.3.1 are built as the ECO's start; their own sign-offs and checks run at
+# the commit that the README names.
+ci-functions: model-check overdue-function-check test-overdue-bench
 
-ci-bad-inputs: test-gating-toggle-check test-spares-check test-spares-bench test-tc-new-checks
+ci-layouts: overdue-layout overdue-equivalence place check-floorplan test-floorplan-check equivalence early-check
+
+# Checks that read the 1.4 layout without remaking it
+ci-layout-checks: overdue-bist-clock-check overdue-scan-check overdue-floorplan-check overdue-spares-check
 
 ci:
-	$(MAKE) eco-src gating-src spares-src tc-new-src
+	$(MAKE) overdue-src
 	$(MAKE) -j8 ci-layouts ci-functions
 	$(MAKE) -j4 ci-layout-checks
-	$(MAKE) -j4 ci-bad-inputs
 	@echo "ci: every step passed"
 
 .PHONY: model-check function-check early-check mbist-function-check gating-function-check spares-function-check
-.PHONY: tc-new-function-check ci-layout-checks ci-bad-inputs
-.PHONY: ci-functions ci-layouts
+.PHONY: tc-new-function-check overdue-function-check ci-layout-checks ci-functions ci-layouts

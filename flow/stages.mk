@@ -159,10 +159,9 @@ signoff-base: $(LAYOUT_DIR)/final/rouen_che.gds $(LAYOUT_DIR)/final/timing_summa
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# Sign off release 1.0 and the ECOs on it: memory test, its clock gating, spare cells and REVISION, TC_NEW
-# The latest release comes first, since its sign-off took longest (run 31),
-# so that make -j2 starts it at once.
-signoff: signoff-tc-new signoff-spares signoff-mbist-gating signoff-mbist signoff-base
+# Sign off release 1.4
+# The earlier releases' targets stay for the commit that the README names.
+signoff: signoff-overdue
 
 .PHONY: final handoff doc-pictures signoff-base
 handoff: $(handoff_views)
