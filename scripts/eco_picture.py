@@ -24,7 +24,14 @@ SPARES_UNITS = [
     ("u_revision.", "revision unit", 0x1f5fbf),
     ("eco.revision.", "revision unit", 0x1f5fbf),
 ]
-SCHEMES = {"mbist": (MBIST_UNITS, "1.0 cells"), "spares": (SPARES_UNITS, "1.2 cells")}
+OVERDUE_UNITS = [
+    ("u_sequencer.window_", "window registers", 0xd62728),
+    ("clk_reg_delay_", "register clock delay", 0x1f5fbf),
+    ("eco.revision.", "REVISION bit 10", 0x2e8b3a),
+    ("hold", "hold buffers in shift", 0xff8c00),
+]
+SCHEMES = {"mbist": (MBIST_UNITS, "1.0 cells"), "spares": (SPARES_UNITS, "1.2 cells"),
+           "overdue": (OVERDUE_UNITS, "1.3.1 cells")}
 ECO_COLOUR = 0x000000
 START_COLOUR = 0xd8d8d8
 

@@ -231,3 +231,12 @@ signoff-overdue: $(OVERDUE_FLOW)/final/rouen_che.gds $(OVERDUE_FLOW)/final/timin
 
 .PHONY: signoff-overdue
 include tools/overdue_equivalence.mk
+
+# Draw the ECO's new cells over the 1.3.1 cells
+OVERDUE_PICTURE_RUN ?= run 33
+doc/images/rouen_che_overdue_set.png: $(OVERDUE_FLOW)/final/rouen_che.def scripts/eco_picture.py scripts/layout_cells.py
+	$(PYTHON_EXE) scripts/eco_picture.py $< --scheme overdue --start $(OVERDUE_FLOW)/start_cells.txt \
+		--title "Release 1.4, $(OVERDUE_PICTURE_RUN)" --width 900 --out $@
+
+.PHONY: overdue-picture
+overdue-picture: doc/images/rouen_che_overdue_set.png
