@@ -417,9 +417,9 @@ class MemoryTest(unittest.TestCase):
 class Revision(unittest.TestCase):
 
     def test_release_words(self):
-        self.assertEqual(model.revision_word(0), 0x0000_1300)
-        self.assertEqual(model.revision_word(1), 0x0000_1301)
-        self.assertEqual(model.revision_word(15), 0x0000_130F)
+        self.assertEqual(model.revision_word(0), 0x0000_1400)
+        self.assertEqual(model.revision_word(1), 0x0000_1401)
+        self.assertEqual(model.revision_word(15), 0x0000_140F)
 
     def test_metal_out_of_range(self):
         for metal in (-1, 16):
