@@ -14,6 +14,8 @@ gds = "build/eco/overdue_set/flow/final/rouen_che.gds"
 [frozen]
 start = "build/eco/tc_new/flow/final/rouen_che.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["eco.revision.read_or_8", "eco.revision.read_or_9", "u_revision._034_"]
+reason = "REVISION's MINOR field goes from 3 to 4, so the OR gates in front of read data bits 8 and 9 and the buffer that fed bit 9's go"
 
 [[mode]]
 name = "func"
