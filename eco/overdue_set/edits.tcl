@@ -320,7 +320,7 @@ set net $port_net
 set chain {}
 set stage 0
 foreach master $delay_cells {
-    set out [expr {$stage == [llength $delay_cells] - 1 ? $tree_net : [new_net clk_reg_delay_$stage]}]
+    set out [expr {$stage == [llength $delay_cells] - 1 ? $tree_net : [new_net clk_reg_delayed_$stage]}]
     lappend chain [new_cell clk_reg_delay_$stage $master [list A $net X $out]]
     set net $out
     incr stage
