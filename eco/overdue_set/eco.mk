@@ -144,7 +144,9 @@ overdue-handoff: $(overdue_handoff_models) $(OVERDUE_FLOW)/final/rouen_che.gds
 
 # Own checks on the 1.4 layout
 # The 1.3.1 checks run on the 1.4 files, with the table of the spares that
-# release 1.3.1 used, which 1.4 keeps.
+# release 1.3.1 used, which 1.4 keeps. The checks that read the layout have
+# no layout prerequisite, so that none remakes a stage over a file that a
+# bad input has changed; a missing file fails the check that reads it.
 OVERDUE_CHECK_DIR := $(OVERDUE_DIR)/checks
 overdue_hold_old := -o $(OVERDUE_FLOW)/final/rouen_che.odb -o $(OVERDUE_FLOW)/final/timing_summary.rpt \
 	-o $(OVERDUE_FLOW)/route/rouen_che.odb
@@ -169,16 +171,16 @@ overdue-stall-check: $(OVERDUE_FLOW)/final/timing_summary.rpt
 overdue-chip-layers-check: $(OVERDUE_FLOW)/final/rouen_che.gds
 	$(overdue_check) chip-layers-check
 
-overdue-bist-clock-check: $(OVERDUE_FLOW)/final/rouen_che.def scripts/check_bist_clock.py
-	python3 scripts/check_bist_clock.py $<
+overdue-bist-clock-check: scripts/check_bist_clock.py
+	python3 scripts/check_bist_clock.py $(OVERDUE_FLOW)/final/rouen_che.def
 
-overdue-scan-check: $(OVERDUE_FLOW)/final/rouen_che.v
+overdue-scan-check:
 	$(overdue_table_check) tc-new-scan-check
 
-overdue-floorplan-check: $(OVERDUE_FLOW)/final/rouen_che.def
+overdue-floorplan-check:
 	$(overdue_table_check) tc-new-floorplan-check
 
-overdue-spares-check: $(OVERDUE_FLOW)/final/rouen_che.def
+overdue-spares-check:
 	$(overdue_table_check) tc-new-spares-check
 
 # Compare each memory-test unit's clock latency with 1.1, as for 1.2 to 1.3.1
