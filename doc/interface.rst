@@ -396,9 +396,10 @@ ignored and acknowledged, as for the other read-only registers.
 Bits          Field  Value
 ============= ====== ==========================================================
 15:12         MAJOR  major release, 1
-11:8          MINOR  minor release, 3
-3:0           METAL  metal revision, 0 in release 1.3, 1 in release 1.3.1 and
-                     n in release 1.3.n (1 to 15)
+11:8          MINOR  minor release, 3 in releases 1.3 and 1.3.n, 4 in release
+                     1.4
+3:0           METAL  metal revision, 0 in releases 1.3 and 1.4, 1 in release
+                     1.3.1 and n in release 1.3.n (1 to 15)
 31:16 and 7:4 --     0
 ============= ====== ==========================================================
 
@@ -414,9 +415,12 @@ Release                          REVISION reads
 1.3.1                            0x00001301
 1.3.n, a metal-only revision     0x0000130n, with n a hexadecimal digit from 1
                                  to F
+1.4                              0x00001400
 ================================ ===============================================
 
 A value of zero therefore tells you that the block is one of releases 1.0
 to 1.2, but not which one. Release 1.3 changes nothing else at the ports or
 registers. Release 1.3.1 adds STATUS.TC_NEW (Timing correction) and changes
-nothing at the pins.
+nothing at the pins. Release 1.4 changes no register but REVISION. Its
+sequencer never presents an overdue set (Matrix sets), where 1.3 and 1.3.1
+could present one when five strobes came within one window's processing.

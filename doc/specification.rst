@@ -249,6 +249,14 @@ when the matrix phase would start, the phase is skipped. An overdue set is
 skipped at the end of its tracking run if its due strobe has come, or else at
 that strobe if it comes while the phase waits for the matrix memories.
 
+Each slot buffer holds the slot tag of its window and a flag that the next
+strobe has come. A buffer is released when its correlation ends, and capture
+may arm a new window into it before the old window's set is made. The
+sequencer therefore copies the tag and the flag of the window that it
+processes into registers of its own at the end of the correlation, and every
+later strobe sets the copied flag. The skip test and the set's tag read these
+registers (from release 1.4).
+
 Warm-up cycle budget
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -306,6 +314,11 @@ data-out gates. Table writes use gates on the free branch, so writes during DRX
 take effect. Release 1.2 adds a gate at the head of each memory-test unit's
 clock (Clock gating of the memory test). Every gate is ``sg13g2_slgcp_1``
 behind ``che_clock_gate``, with its test enable on ``scan_en``.
+
+In ``shift`` both clock ports take the tester's clock, and scan captures
+through the register-port crossing, so its paths are timed there as paths of
+one clock. From release 1.4 four delay cells at the root of the ``clk_reg``
+tree bring its mean latency to that of ``clk_core`` (Release 1.4 by ECO).
 
 Each domain has its own reset, asserted asynchronously and released through a
 two-flop reset synchronizer, which ``scan_mode`` bypasses. The effect of each
@@ -1000,6 +1013,55 @@ may add no marker. The 1.0 flow's final stages then check, extract and
 stream the layout and fill the GDS as for 1.3, and a layer comparison of
 the two GDS files (``make tc-new-layers-check``) fails on any change above
 Metal3 or on a base layer, fill included. No timing repair runs.
+
+Release 1.4 by ECO
+------------------
+
+Release 1.4 keeps the tag and the late flag of the window that the engine
+processes in registers of their own (Sequencer), times the register-port
+crossing in ``shift``, and reads REVISION 0x00001400. It is a functional ECO
+on the routed 1.3.1 layout: every 1.3.1 cell keeps its place and size, and
+new cells go into free sites. The ports, pins, outline and the spares that
+1.3.1 uses are kept.
+
+The edit stage adds five scan flops (``u_sequencer.window_tag[3:0]`` and
+``u_sequencer.window_late``), each with a four-way multiplexer that selects
+the current buffer's copy and a two-way multiplexer that loads it when the
+D input of ``u_sequencer.buffer_release`` is high, which is exactly the end
+of a correlation. An OR gate sets the late flag at every registered strobe.
+The selection gates of the set's tag and of the skip test read the buffer
+copies on sixteen and four pins. Each of these pins moves to the matching
+register, so the selection gives the register's value whatever buffer is
+current. The script finds each pin as the one load of a buffer copy's
+register outside its hold logic and its scan path, and stops if there is
+not exactly one.
+
+Each new flop takes the synchronized core reset of its source register and
+the nearest free-running core clock leaf that has fewer than eight sinks.
+It joins the scan chain link nearest its source on any chain that it
+leaves within two flops of the others, so the chains hold 1,158 to 1,160
+flops.
+
+For REVISION the OR gates in front of read data bits 8 and 9 go, with the
+buffer that fed bit 9, and an OR gate in front of bit 10 takes the REVISION
+read access. METAL bit 0 moves back to its tie-low.
+
+Four cells at the ``clk_reg`` port (``sg13g2_dlygate4sd3_1`` twice,
+``sg13g2_dlygate4sd2_1`` and ``sg13g2_buf_8``) drive the tree's two first
+buffers. They bring ``clk_reg``'s mean latency to 1.857 ns slow and
+0.796 ns fast, against 1.868 and 0.765 ns for ``clk_core`` (run 33), so
+the crossing's roughly 1,000 paths into the core and 34 paths out of it
+meet hold in ``shift`` without a delay cell on each. In function the two
+clocks stay asynchronous and the port budgets count from each clock's own
+mean arrival, so nothing at the pins depends on the delay.
+
+The stages then repair the new paths on the global route, route them and
+repair setup and hold in function on extracted parasitics, and finally
+repair hold in ``shift`` on extracted parasitics, with the 1.3.1 cells
+locked and unsized. That last repair pads the register side's paths from
+``scan_en``, from the register port and from the core to 0.05 ns with
+buffers. The 1.0 flow's final stages check, extract and stream the layout
+as for 1.3.1.
 
 Floorplan
 ---------
