@@ -401,11 +401,61 @@ delay is up to 0.014 ns longer slow, and every other arc moves by at most
 0.014 ns. Power stays within every 1.2 budget, the memory test at 96.98 mW
 and DRX capture at 5.63 mW at the typical corner (run 31).
 
+Release 1.4
+-----------
+
+Release 1.4 keeps the slot tag and late flag of the window that the engine
+processes in registers of their own, times the register-port crossing in
+shift, and reads REVISION 0x00001400 (doc/interface.rst, Matrix sets and
+Revision register; specification, Release 1.4 by ECO). It is a functional
+ECO on the routed 1.3.1 layout, so base layers change and the chip needs a
+full mask set. The ports, pin shapes, outline, modes and functional
+constraints are those of release 1.3.1.
+
+Your JD block sees a change only when five strobes come within one
+window's processing, about 3,300 cycles at 8 lanes, which the slot timing of
+TD-SCDMA and GSM never gives. There 1.3.1 could present a set made from a
+window four slots old as the current slot's set. Release 1.4 skips every
+overdue set, the strobe that finds none sets FLAGS.SET_OVERRUN and leaves
+``jd_matrix_ready`` low, and the next set is presented for its own slot.
+Firmware written for 1.3.1 needs no change. Read REVISION to tell the
+releases apart.
+
+Delay cells at the root of the ``clk_reg`` tree bring its insertion delay to
+that of ``clk_core``, so the tester's one clock reaches both sides of the
+crossing together. The mean clock arrival over all registers of each clock,
+by the flow's extraction (run 33), becomes:
+
+============================== ================ ================
+Mean clock arrival (ns)        1.3.1            1.4
+============================== ================ ================
+``clk_core``, slow / fast      1.867 / 0.765    1.868 / 0.765
+``clk_reg``, slow / fast       0.391 / 0.159    1.857 / 0.796
+============================== ================ ================
+
+The 1.4 Liberty views carry the longer ``clk_reg`` insertion: ``reg_ack``
+and ``reg_rdata`` clock-to-output grows by about 1.6 ns slow and 0.68 ns
+fast, and the register-port inputs' setup and hold arcs move by as much.
+The register-port budgets count from ``clk_reg``'s own mean arrival, so they
+hold as written once your ``clk_reg`` tree is balanced to the 1.4 views.
+In function the two clocks stay asynchronous.
+
+For scan test, drive both clock ports from the one tester clock as before.
+The 1.4 shift constraints (``handoff/overdue_set/rouen_che_shift.sdc``) keep
+no exception on the crossing's paths, and they meet setup and hold in both
+directions at both corners, so ATPG may capture through them and needs no
+mask for them.
+
+Power rises by 0.03 to 0.04 mW in every window over 1.3.1, from the delay
+cells and the hold buffers, and every 1.2 budget holds: the memory test at
+97.02 mW and DRX capture at 5.67 mW at the typical corner (run 33).
+
 Open items
 ----------
 
 The figures in this table are from runs 14 (release 1.0), 18 (release
-1.1), 25 (release 1.2), 27 and 28 (release 1.3) and 31 (release 1.3.1).
+1.1), 25 (release 1.2), 27 and 28 (release 1.3), 31 (release 1.3.1) and 33
+(release 1.4).
 
 ============================= =================================================
 Item                          Reason
@@ -419,11 +469,12 @@ equivalence                   The sign-off's RTL equivalence item settles some
 size                          The plan estimated about 32,000 placed cells.
                               Release 1.0 places 47,040 instances at 8 lanes,
                               the smallest size, release 1.1 places 52,738,
-                              release 1.2 52,752 and release 1.3 54,591.
-                              The outline is frozen, so the die size given
-                              under Pins stands for all four.
-latency window in 1.2 to      Five memory-test units end 35 to 95 ps later
-1.3.1                         than in 1.1 at the slow corner, against the
+                              release 1.2 52,752, releases 1.3 and 1.3.1
+                              54,591 and release 1.4 54,755. The outline is
+                              frozen, so the die size given under Pins
+                              stands for all of them.
+latency window in 1.2 to      Five memory-test units end 35 to 96 ps later
+1.4                           than in 1.1 at the slow corner, against the
                               specification's window of 0 to 30 ps; none is
                               early, and sign-off timing passes. Nothing at
                               the ports depends on it.
