@@ -423,8 +423,8 @@ the test and changes no layout file. Run 32 (runs/32-signoff-1.3.1.rst) built al
 and signed off ``rouen_che_tc_new``, ``rouen_che_spares`` and
 ``rouen_che_mbist_gating`` with ``--record``, each with SIGNOFF PASS; the
 sign-off of ``rouen_che_mbist`` and ``rouen_che`` was stopped unfinished
-when the work was landed. No release run with the release bars has been made
-for 1.3.1 yet. The views below are what ``make signoff`` and ``make
+when the work was landed. No release run with the release bars was made for
+1.3.1, and release 1.4 replaces it. The views below are what ``make signoff`` and ``make
 tc-new-handoff`` write into ``build/eco/tc_new/handoff/``. The abstract, the
 timing views and the constraints are committed in ``handoff/tc_new/`` and
 compared by every sign-off run of the ECO (``[[rebuilt]]``).
@@ -510,7 +510,125 @@ kept stubs              Nets that reach Metal4 keep every 1.3 wire; only the
 Rebuilding the views
 --------------------
 
-``make signoff`` builds and signs off all five releases. ``make
-tc-new-handoff`` copies release 1.3.1's GDS, netlist and SPEF into
+At commit a27eddc ``make signoff`` builds and signs off all five releases;
+from release 1.4 on it signs off 1.4 alone. ``make tc-new-handoff`` copies release 1.3.1's GDS, netlist and SPEF into
 ``build/eco/tc_new/handoff/`` beside the views that the sign-off compares
 with ``handoff/tc_new/``.
+
+Release 1.4
+===========
+
+Release 1.4 keeps the slot tag and the late flag of the window that the
+engine processes in registers of their own, so that a set whose strobe has
+passed is never presented, and times the register-port crossing in scan
+shift with setup and hold. REVISION reads 0x00001400 (doc/interface.rst,
+Matrix sets and Revision register). It is a functional ECO on the routed
+1.3.1 layout (specification, Release 1.4 by ECO): every 1.3.1 cell keeps its
+place and size, and the ports, pins, pin order and outline are those of
+1.3.1. Its sign-off configuration is ``signoff/rouen_che_overdue_set.toml``.
+
+Release 1.4 is the layout of commit 4e13f8d, whose design and layout files
+are those of commit b468c70. Run 33 (runs/33-release-1.4-eco.rst) made it
+in the working build and signed it off with ``--record``: every item passed
+but the frozen item, on the three REVISION cells that MINOR 4 removes,
+which the configuration now excepts with its reason, and two bad inputs of
+the own checks, whose make rules remade the layout over the planted fault
+and now have no layout prerequisite. Run 34 (runs/34-record-1.4.rst) built
+it from a clean clone into an empty build folder, with a layout equal to
+run 33's byte for byte (the GDS but for its header), and signed it off with
+``--record``, as that record says. No run with the release bars has been
+made for 1.4. The views below are what ``make signoff`` and ``make
+overdue-handoff`` write into ``build/eco/overdue_set/handoff/``. The
+abstract, the timing views and the constraints are committed in
+``handoff/overdue_set/`` and compared by every sign-off run of the ECO
+(``[[rebuilt]]``).
+
+=============================== ============ =================================================================
+View                            Committed    SHA-256
+=============================== ============ =================================================================
+``rouen_che.lef``               yes          dc07aa8ed9927394a839e95ee945edbc5b2d4ee4f1aaa42fd76d45d548ac043e
+``rouen_che_slow.lib``          yes          353975ffa4114ef1b7dd220b62cd4221b0cb96fb55945a0cfc3dd4692865de2e
+``rouen_che_fast.lib``          yes          e4647888f1f399be8c4b688dca272da3fd4406b87a33ea8ff26dfdce2e76d7d3
+``rouen_che_func.sdc``          yes          83425854463fc2478fa056f43d83d18d7dfa6bacce895a41eecef2260d13ddf2
+``rouen_che_shift.sdc``         yes          7898251d288a5dfd96fe325001e16073c30c68a07353286ed46a2641b25f75db
+``rouen_che.v``                 no           552eb2be3d45a1fae38d02c01c9f0974a5fdf4188ed3e9e973c1a6768e945b92
+``rouen_che_slow.spef``         no           f238b0e6d6891f2f0b93ec1f57a54c199bf81bf9b51546cd297b53926e2fdfd6
+``rouen_che_fast.spef``         no           73eff99f6abfed9cfb703554cf62f40c9d1f36d90abfda3892f33320df63b1b7
+``rouen_che.gds``               no           281b901af6adb1656f9c2c21de7e9dcec6d8550e3fdd6b372789f9987f1d1c5f
+=============================== ============ =================================================================
+
+The netlist, SPEF and GDS checksums are those of run 34's
+``build/eco/overdue_set/flow/final/``. A rebuild stamps a new time into the
+GDS header, so a rebuilt GDS is compared cell by cell and shape by shape.
+The functional constraints equal 1.3.1's byte for byte. The shift
+constraints lose the crossing's hold exceptions and bounds.
+
+What changed from 1.3.1
+-----------------------
+
+================================ ==============================================
+Item                             Change
+================================ ==============================================
+ports, pins                      none; the LEF holds the same pins and shapes,
+                                 with new antenna figures on the pins whose
+                                 nets changed
+registers                        REVISION 0x00001400; no register or field
+                                 added
+sequencer                        ``window_tag[3:0]`` and ``window_late`` take
+                                 the processed window's tag and late flag at
+                                 the end of its correlation; the skip test and
+                                 the set's tag read them
+constraints                      the crossing's bounds and hold exceptions in
+                                 function alone; the shift constraints time
+                                 its paths with setup and hold
+clocks                           four delay cells at the ``clk_reg`` root;
+                                 mean ``clk_reg`` arrival 1.857 ns slow and
+                                 0.796 ns fast (1.3.1: 0.391 and 0.159)
+cells                            167 added (140 hold buffers in shift), 3
+                                 removed (REVISION's bits 8 and 9), none
+                                 moved or resized
+scan                             five flops added; chains of 1,158 to 1,160
+                                 flops
+masks                            all layers
+timing, sign-off                 setup +0.305 ns slow, hold +0.060 ns fast in
+                                 function; hold +0.095 ns fast in shift, the
+                                 crossing included; +0.074 ns setup with the
+                                 metal fill by the flow's extraction
+timing views                     ``clk_reg`` insertion about 1.5 ns longer
+                                 slow and 0.63 ns fast: ``reg_ack`` and
+                                 ``reg_rdata`` clock-to-output and the
+                                 register-port inputs' arcs move by as much;
+                                 ``clk_core``'s insertion within 0.01 ns
+power, sign-off                  memory test 97.63 mW at the slow corner
+                                 (1.3.1: 97.59)
+================================ ==============================================
+
+The 1.4 testbench patch adds ``overdue_sets``: five strobes inside one
+window's processing at full rate, once with JD prompt and once with JD
+holding the previous set past the tracking run. It checks that the strobe
+after the backlog presents nothing and sets SET_OVERRUN, that the backlog's
+sets are skipped without SET_LATE, and that the next sets are presented for
+their own slots with the model's contents. It fails on the 1.3.1 RTL in both
+cases (``make test-overdue-bench``). Every earlier test passes on 1.4, the
+REVISION check told to expect METAL 0 with MINOR 4.
+
+What is open
+------------
+
+======================= =======================================================
+Item                    Reason
+======================= =======================================================
+latency window          The memory-test units' latency of 1.2 is kept, five
+                        of them over the window (``gating_latency_window``).
+hold buffers            Hold repair in shift pads paths to 0.05 ns and adds
+                        140 buffers where the crossing itself needed none.
+======================= =======================================================
+
+Rebuilding the views
+--------------------
+
+``make signoff`` builds releases 1.0 to 1.3.1 as the start of the ECO, then
+the 1.4 layout, its views and its sign-off with the own checks. ``make
+overdue-handoff`` copies release 1.4's GDS, netlist and SPEF into
+``build/eco/overdue_set/handoff/`` beside the views that the sign-off
+compares with ``handoff/overdue_set/``.

@@ -47,6 +47,23 @@ rouen_che_mbist_gating,setup_slack_ns,0.153624
 rouen_che_mbist_gating,synth_cells,43188
 rouen_che_mbist_gating,timed_endpoints,52743
 rouen_che_mbist_gating,wire_length_um,3.76797e+06
+rouen_che_overdue_set,bench_mbist_cycles,35862
+rouen_che_overdue_set,bench_mbist_end_ns,294180
+rouen_che_overdue_set,bench_mbist_start_ns,2561
+rouen_che_overdue_set,bench_warmup_cycles,22003
+rouen_che_overdue_set,cell_area_um2,1.04527e+06
+rouen_che_overdue_set,core_area_um2,3.16534e+06
+rouen_che_overdue_set,die_area_um2,3.24457e+06
+rouen_che_overdue_set,excepted_endpoints,7421
+rouen_che_overdue_set,exceptions,14
+rouen_che_overdue_set,hold_slack_ns,0.060383
+rouen_che_overdue_set,max_delays_ns,48.138
+rouen_che_overdue_set,period_ns,8.138
+rouen_che_overdue_set,power_mw,97.6335
+rouen_che_overdue_set,setup_slack_ns,0.305111
+rouen_che_overdue_set,synth_cells,43392
+rouen_che_overdue_set,timed_endpoints,52785
+rouen_che_overdue_set,wire_length_um,3.80585e+06
 rouen_che_spares,bench_mbist_cycles,35862
 rouen_che_spares,bench_mbist_end_ns,294180
 rouen_che_spares,bench_mbist_start_ns,2561
