@@ -49,9 +49,18 @@ the same values to the digits kept::
 
 The slacks are run 33's: setup +0.305 ns slow and hold +0.060 ns fast in
 function, hold +0.095 ns fast in shift, power 97.63 mW in the memory test.
-The own checks that ``make signoff`` runs after the sign-off were still
-running when the work was landed; on the same layout they all passed in
-run 33.
+The own checks that ``make signoff`` runs after the sign-off all passed,
+with the figures of run 33 and the latency window open as listed, and
+``make signoff`` exited with 0::
+
+    PASS scan shift: 8 chains, 1158 to 1160 flops
+    PASS clock skew: within 0.6 ns at both corners
+    PASS stall_fanout slack: setup and hold at both corners at least 0.0 ns
+    PASS test clock: A_BIST_CLK shares A_CLK's net on all 6 SRAMs
+    PASS spare check
+    every slack is positive with and without the fill
+    PASS power budget: 10 of 10 windows within budget
+    OPEN latency window: u_ir_collar1 +0.096 ns slow, more than 30 ps late, listed as gating_latency_window
 
 Not run: the release bars (``--release``), so release 1.4 is signed off by
 this record run but has no release run yet.
