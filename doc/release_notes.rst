@@ -536,8 +536,9 @@ the own checks, whose make rules remade the layout over the planted fault
 and now have no layout prerequisite. Run 34 (runs/34-record-1.4.rst) built
 it from a clean clone into an empty build folder, with a layout equal to
 run 33's byte for byte (the GDS but for its header), and signed it off with
-``--record``, as that record says. No run with the release bars has been
-made for 1.4. The views below are what ``make signoff`` and ``make
+``--record``, as that record says. Run 35 (runs/35-release-1.4.rst) judged
+the same build with the release bars on commit 4c4e13b and gave SIGNOFF
+PASS. The views below are what ``make signoff`` and ``make
 overdue-handoff`` write into ``build/eco/overdue_set/handoff/``. The
 abstract, the timing views and the constraints are committed in
 ``handoff/overdue_set/`` and compared by every sign-off run of the ECO

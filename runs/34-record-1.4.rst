@@ -62,5 +62,4 @@ with the figures of run 33 and the latency window open as listed, and
     PASS power budget: 10 of 10 windows within budget
     OPEN latency window: u_ir_collar1 +0.096 ns slow, more than 30 ps late, listed as gating_latency_window
 
-Not run: the release bars (``--release``), so release 1.4 is signed off by
-this record run but has no release run yet.
+The release bars were judged in run 35 on the same build.

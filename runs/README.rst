@@ -39,6 +39,7 @@ Run Commit   Stage reached             WNS     TNS     Hold   Overflow DRC  Core
 32  8f5f0d0  five, three PASS so far   +0.306  0.000   +0.061 0        0    2186 x 1448
 33  3dd7c9a  1.4 ECO, SIGNOFF FAIL     +0.305  0.000   +0.060 0        0    2186 x 1448
 34  4e13f8d  1.4 record, SIGNOFF PASS  +0.305  0.000   +0.060 0        0    2186 x 1448
+35  4c4e13b  release, SIGNOFF PASS     +0.305  0.000   +0.060 0        0    2186 x 1448
 === ======== ========================= ======= ======= ====== ======== ==== ================
 
 Run 07's DRC count is the two global density rules that ``signoff/pending``
@@ -75,7 +76,7 @@ run again on the final commit, with the same layouts and figures. Run 31
 is the first layout of release 1.3.1, by metal-only ECO on the 1.3 layout,
 signed off in the working build; every item passed but the bench on the
 netlists, where the new test stopped on its own aiming, which commit
-8f5f0d0 mends. Run 32 is the record run of the five releases from an empty build folder on 8f5f0d0, which rebuilt runs 30 and 31's layouts byte for byte; 3 sign-offs, 1.3.1's among them, passed, and ``rouen_che_mbist`` and ``rouen_che`` were stopped unfinished when the work was landed. Run 33 is the first layout of release 1.4, by ECO on the 1.3.1 layout, signed off in the working build with ``--record``; every item passed but the frozen item, on the three REVISION cells that MINOR 4 removes, and two bad inputs of the own checks, which later commits mend. Run 34 is the record run of release 1.4 from a clean clone into an empty build folder, whose layout equals run 33's byte for byte.
+8f5f0d0 mends. Run 32 is the record run of the five releases from an empty build folder on 8f5f0d0, which rebuilt runs 30 and 31's layouts byte for byte; 3 sign-offs, 1.3.1's among them, passed, and ``rouen_che_mbist`` and ``rouen_che`` were stopped unfinished when the work was landed. Run 33 is the first layout of release 1.4, by ECO on the 1.3.1 layout, signed off in the working build with ``--record``; every item passed but the frozen item, on the three REVISION cells that MINOR 4 removes, and two bad inputs of the own checks, which later commits mend. Run 34 is the record run of release 1.4 from a clean clone into an empty build folder, whose layout equals run 33's byte for byte, and run 35 the release run of the same layout with run 34's figures committed.
 
 Hold before the clock tree is not meaningful; it is listed for completeness.
 Overflow and DRC need global and detailed routing, which runs 01 and 02 did
